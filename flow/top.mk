@@ -122,7 +122,7 @@ $(firstword $(wildcard build/$(1)/6_final.odb build/$(1)/5_cts.odb))
 endef
 TOP_SLICE_DBS := $(call top_slice_db,paros_slice_south) $(call top_slice_db,paros_slice_west)
 
-.PHONY: top-scan top-latency top-cts top-repair top-grt top-route top-final top-timing top-views top-check-lef \
+.PHONY: top-scan top-latency top-cts top-repair top-grt top-route top-eco top-final top-timing top-views top-check-lef \
         top-check-lef-faults top-check-final top-check-scan-faults top-signoff flat-timing flat-timing-faults
 
 top-scan: top-place
@@ -191,9 +191,24 @@ TOP_SLICE_GDS := $(wildcard build/paros_slice_south/views/paros_slice_south.gds 
 TOP_LAYOUT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS)
 TOP_GDS_EMPTY := $(if $(word 2,$(TOP_SLICE_GDS)),fake.*,(fake|paros_slice).*)
 
-top-final: top-route
+# Repair on the extracted wires, the mode func first, then hold in the
+# mode shift. Each round extracts in a session of its own.
+define top_eco
+	$(TOP_STAGE) $(TOP_DIR)/$(2).odb $(TOP_DIR)/.$(2).key \
+	  "$(TOP_DIR)/$(1).odb $(TOP_BACKEND) flow/top/corners.tcl flow/top/report.tcl flow/top/eco.tcl $(TOP_SDC)" -- \
+	  bash -c "for step in extract repair; do \
+	      $(TOP_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_REPAIRS='$(4)' ECO_STEP=\$$step \
+	        $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$(2)_\$$step.log flow/top/eco.tcl || exit 1; \
+	    done"
+endef
+
+top-eco: top-route
+	$(call top_eco,6_2_route,6_3_eco,func,setup hold)
+	$(call top_eco,6_3_eco,6_4_eco,shift,hold)
+
+top-final: top-eco
 	$(TOP_STAGE) $(TOP_DIR)/6_final.gds $(TOP_DIR)/.6_final.key \
-	  "$(TOP_DIR)/6_2_route.odb $(TOP_BACKEND) flow/top/finish.tcl flow/top/image.tcl $(TOP_SLICE_GDS)" -- \
+	  "$(TOP_DIR)/6_4_eco.odb $(TOP_BACKEND) flow/top/finish.tcl flow/top/image.tcl $(TOP_SLICE_GDS)" -- \
 	  bash -c "$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_final.log flow/top/finish.tcl \
 	    && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	      --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_DIR)/klayout.lyt \

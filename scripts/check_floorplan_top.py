@@ -48,6 +48,27 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
+def wire_enters(wire, box):
+    """Whether any segment of a routed wire overlaps a box, by its centre line."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    last = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return False
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                  odb.dbWireDecoder.VWIRE):
+            last = None
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint() if op == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
+            start = last if last is not None else point
+            segment = (min(start[0], point[0]), min(start[1], point[1]), max(start[0], point[0]), max(start[1], point[1]))
+            if overlaps((segment[0] - 1, segment[1] - 1, segment[2] + 1, segment[3] + 1), box):
+                return True
+            last = point
+
+
 def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
@@ -67,10 +88,10 @@ def find_notch(block, die):
 
 
 def slice_of_port(bterm):
-    """The slice that a quadrant port feeds, through its port buffer and clock mux."""
+    """The slice that a quadrant port feeds, through its port buffer, hold delay cells and clock mux."""
     nets = [bterm.getNet()]
     found = set()
-    for _ in range(3):
+    for _ in range(8):
         following = []
         for net in nets:
             if net is None:
@@ -204,7 +225,7 @@ def main():
     wired = []
     for net in block.getNets():
         wire = net.getWire()
-        if wire is not None and overlaps(box_of(wire.getBBox()), notch):
+        if wire is not None and wire_enters(wire, notch):
             wired.append(net.getName())
         for swire in net.getSWires():
             if any(not shape.isVia() and overlaps(box_of(shape), notch) for shape in swire.getWires()):

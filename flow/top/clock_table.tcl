@@ -19,6 +19,13 @@ set prof_insertion_limit 600
 set prof_skew_limit 100
 set ev_insertion_limit 600
 
+# Tighten both insertion limits for the table's own test
+if {[info exists ::env(CLOCK_TABLE_INSERTION_LIMIT)]} {
+  set prof_insertion_limit $::env(CLOCK_TABLE_INSERTION_LIMIT)
+  set ev_insertion_limit $::env(CLOCK_TABLE_INSERTION_LIMIT)
+}
+set table_file [expr {[info exists ::env(CLOCK_TABLE_FILE)] ? $::env(CLOCK_TABLE_FILE) : "$out_dir/reports/clock_table.txt"}]
+
 # Latency inside each slice, from the slices' own routed databases
 set inside {}
 set handle [open $::env(TOP_SLICE_LATENCY_DETAIL)]
@@ -69,7 +76,7 @@ foreach q {0 1 2 3} {
 }
 
 # Write the table and hold it to the targets
-set table [open $out_dir/reports/clock_table.txt w]
+set table [open $table_file w]
 puts $table [format "%-9s %-16s %8s %8s %8s %8s %6s %10s" clock region mean min max skew sinks enable]
 set failed 0
 foreach clock {prof_clk ev_clk0 ev_clk1 ev_clk2 ev_clk3 hclk} {
@@ -102,7 +109,8 @@ foreach clock {prof_clk ev_clk0 ev_clk1 ev_clk2 ev_clk3 hclk} {
   }
 }
 close $table
-puts [exec cat $out_dir/reports/clock_table.txt]
+puts [exec cat $table_file]
 if {$failed} {
   utl::error FLW 21 "the clock table misses a target"
 }
+puts "clock_table: PASS"

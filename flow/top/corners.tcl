@@ -20,3 +20,16 @@ set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.4e-01
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [concat $dont_use_cells $dont_map_cells DFFASRHQN*]
+
+# Time the gated registers in the mode shift
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
+# with test_mode held high every register behind a regional gate is left
+# untimed, while sign-off times them. The port is freed after the mode is
+# read, and taken out of timing itself. Only scan_clk is defined in this
+# mode, so the clock muxes still pass it alone.
+proc free_gate_test_enable {mode} {
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+    set_false_path -from [get_ports test_mode]
+  }
+}

@@ -419,7 +419,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set input [[$end findITerm A] getNet]
     lassign [inst_centre $end] x y
     set prefix [expr {$name eq "hclk" ? "" : "prof_clk_"}]
-    set delayed [odb::dbNet_create $block $prefix${name}_delay$round]
+    set delayed [odb::dbNet_create $block $prefix${name}_delayed$round]
     [$end findITerm A] disconnect
     [$end findITerm A] connect $delayed
     set cell [add_buffer $best $prefix${name}_delay$round [expr {$x - 1.0}] $y $input $delayed]
@@ -480,6 +480,53 @@ dict for {name region} $regions {
     set enable [get_pins [[dict get $region gate] getName]/ENA]
     append line [format "  enable slack %6.1f ps" [get_property $enable slack_max]]
   }
+  puts "cts: $line"
+  puts $report $line
+}
+close $report
+
+# Balance scan_clk at each slice's two clock pins
+# In the mode shift each slice takes scan_clk on both its clock pins and
+# times its crossings between them as one clock, so both pins must see the
+# edge together. The prof_clk pin gets it through the trunk, and the
+# ev_clk pin straight from its mux by the outer edge, so delay cells go in
+# front of each ev_clk mux's scan input. The functional ev_clk path keeps
+# its 40 ps.
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set report [open $out_dir/reports/cts_scan_clock.txt w]
+foreach q {0 1 2 3} {
+  set slice [$block findInst u_slice$q]
+  set ev_mux [[[$slice findITerm ev_clk] getNet] getFirstOutput]
+  set ev_mux [$ev_mux getInst]
+  for {set round 0} {$round < $balance_rounds} {incr round} {
+    set shortfall [expr {[pin_arrival [$slice findITerm prof_clk]] - [pin_arrival [$slice findITerm ev_clk]]}]
+    set best ""
+    set best_delay 0.0
+    dict for {cell delay} $measured {
+      if {$delay <= $shortfall + $balance_margin && $delay > $best_delay} {
+        set best $cell
+        set best_delay $delay
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    set input [$ev_mux findITerm B1]
+    set source [$input getNet]
+    set delayed [odb::dbNet_create $block scan_clk_ev${q}_delayed$round]
+    $input disconnect
+    $input connect $delayed
+    lassign [inst_centre $ev_mux] x y
+    add_buffer $best scan_clk_ev${q}_delay$round $x [expr {$y + 1.0}] $source $delayed
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set line [format "slice%d scan_clk at prof_clk pin %.1f ps, at ev_clk pin %.1f ps" $q \
+    [pin_arrival [$slice findITerm prof_clk]] [pin_arrival [$slice findITerm ev_clk]]]
   puts "cts: $line"
   puts $report $line
 }

@@ -37,9 +37,12 @@ foreach bterm [$block getBTerms] {
   if {!$feeds_slice} {
     continue
   }
-  set name "[$bterm getName]_buffer"
+  # Keep brackets out of the new names, which SPEF would read as a bus,
+  # and name the net apart from the buffer, because SPEF can't tell a
+  # net's node from a pin of an instance of the same name.
+  set name "[string map {\[ _ \] {}} [$bterm getName]]_buffer"
   set inst [odb::dbInst_create $block $port_buffer $name]
-  set inner [odb::dbNet_create $block $name]
+  set inner [odb::dbNet_create $block ${name}ed]
   foreach load $loads {
     $load disconnect
     $load connect $inner

@@ -197,7 +197,7 @@ def main():
                 output = inst.findITerm("QN")
                 previous = output.getNet()
                 if previous is None:
-                    previous = odb.dbNet_create(block, plain_name(inst.getName()) + "_scan")
+                    previous = odb.dbNet_create(block, re.sub(r"[\\\[\]]", "_", inst.getName()) + "_scan")
                     output.connect(previous)
 
             # Free the output port of the constant that the RTL ties it to

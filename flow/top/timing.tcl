@@ -15,4 +15,5 @@ foreach corner {slow fast} {
 set mode $::env(TIMING_MODE)
 set ::clock_tree_built 1
 read_sdc constraints/pmu_$mode.sdc
+free_gate_test_enable $mode
 report_top_stage $out_dir/reports/6_final_$mode

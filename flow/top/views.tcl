@@ -13,7 +13,7 @@ if {$corner eq "abstract"} {
   write_verilog -remove_cells {FILLER* TAPCELL*} $view_dir/paros_pmu.v
   file copy -force $out_dir/6_final.spef $view_dir/paros_pmu.spef
   puts "views: abstract, netlist and parasitics written"
-  return
+  exit
 }
 
 # Constraints of one mode, with the tree's reference pins resolved
@@ -27,7 +27,7 @@ if {[string match sdc_* $corner]} {
   read_sdc constraints/pmu_$mode.sdc
   write_sdc -no_timestamp $view_dir/paros_pmu_$mode.sdc
   puts "views: paros_pmu_$mode.sdc written"
-  return
+  exit
 }
 
 # Timing view of one corner
