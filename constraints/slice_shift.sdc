@@ -32,11 +32,21 @@ source /opt/signoff/sdc.tcl
 # half of the period each way. The other data ports are timed the same way,
 # since every flop still captures while the chains shift.
 set scan_clock [at_mean_arrival scan_clk]
-set data_inputs [get_ports {events[*] ctx[*] issue_valid issue_tag[*] return_valid return_tag[*]
-  cfg_req cfg_write cfg_addr[*] cfg_wdata[*] rec_ready smp_ready scan_in[*]}]
+set data_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] rec_ready smp_ready scan_in[*]}]
 set data_outputs [get_ports {rec_valid rec_data[*] smp_valid smp_data[*] cfg_ack cfg_rdata[*] cfg_err irq scan_out[*]}]
 set_input_delay {*}$scan_clock -max 2500 $data_inputs
 set_input_delay {*}$scan_clock -min 0 $data_inputs
+
+# Event edge
+# Here the mean arrival counts the prof_clk tree's flops too, which see
+# scan_clk about 7 ps before the capture flops, so the event inputs get
+# the earliest change 20 ps after the mean. The top's quadrant inputs
+# reach these pins through its port buffers and the hold cells that its
+# own budget needs, and the top's sign-off times them into this slice's
+# hold arcs.
+set event_inputs [get_ports {events[*] ctx[*] issue_valid issue_tag[*] return_valid return_tag[*]}]
+set_input_delay {*}$scan_clock -max 2500 $event_inputs
+set_input_delay {*}$scan_clock -min 20 $event_inputs
 set_output_delay {*}$scan_clock -max 2500 $data_outputs
 set_output_delay {*}$scan_clock -min 0 $data_outputs
 

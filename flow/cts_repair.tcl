@@ -58,7 +58,7 @@ report_stage ${prefix}_before
 if {"setup" in $repairs} {
   set_max_fanout $repair_max_fanout [current_design]
   repair_design
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin
 global_connect

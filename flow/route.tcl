@@ -50,17 +50,28 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   report_stage $out_dir/6_1_grt_before
 
-  # Repair on the routed wires
-  repair_design
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
-
-  # Legalize and route what moved
-  global_route -start_incremental
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $out_dir/6_1_congestion_repair.rpt
-  estimate_parasitics -global_routing
+  # Repair on the routed wires, in rounds
+  # Legalizing the repaired cells and routing them again cost the south
+  # outline about 70 ps of setup after a repair that ended at +56 ps, so
+  # each round repairs to a margin, and another round follows while setup
+  # at the slow corner is still missed after the incremental route.
+  for {set round 0} {$round < $repair_rounds} {incr round} {
+    global_route -start_incremental
+    if {$round == 0} {
+      repair_design
+    }
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $out_dir/6_1_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "route: repair round %d leaves setup %.1f ps at the slow corner" $round $wns]
+    if {$wns >= 0} {
+      break
+    }
+  }
   report_stage $out_dir/6_1_grt
 
   write_guides $out_dir/6_1_grt.guide

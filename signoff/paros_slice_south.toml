@@ -16,6 +16,33 @@ name = "shift"
 sdc = ["constraints/slice_shift.sdc"]
 
 # Port budgets
+# Event-edge inputs in the mode shift
+# The earliest change comes 20 ps after the mean scan_clk arrival, since
+# that mean counts the prof_clk tree's flops, which see the edge about 7 ps
+# before the capture flops. The top's quadrant paths reach these pins
+# through its port buffers and hold cells, and the top's own sign-off
+# times them into this slice's hold arcs. These entries come first so
+# that they bind ahead of the general ones below.
+[[timing.port]]
+name = "events*"
+modes = ["shift"]
+input_ns = [0.02, 2.5]
+
+[[timing.port]]
+name = "ctx*"
+modes = ["shift"]
+input_ns = [0.02, 2.5]
+
+[[timing.port]]
+name = "issue_*"
+modes = ["shift"]
+input_ns = [0.02, 2.5]
+
+[[timing.port]]
+name = "return_*"
+modes = ["shift"]
+input_ns = [0.02, 2.5]
+
 # Inner-edge ports are registered on both sides and get 600 ps of the
 # prof_clk period outside. The event-edge inputs arrive 730 ps after the
 # quadrant's edge, which leaves the slice 151 ps to its capture flops.

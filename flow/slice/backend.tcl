@@ -29,6 +29,12 @@ set clock_delay_limit 8
 set repair_max_fanout 32
 set hold_margin 10
 
+# Setup margin of every repair, in ps, and the most repair rounds at
+# global route. Routing the repaired cells again took about 70 ps from the
+# south outline's worst path, so the repairs aim past zero.
+set setup_margin 20
+set repair_rounds 3
+
 # Global routing
 # The placer's quarter of each layer is also held back here.
 set route_layer_adjustment 0.25
