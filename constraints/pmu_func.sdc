@@ -45,9 +45,16 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # Quadrant inputs, half of ev_clk outside
+# The top has no register of its own on a quadrant clock: every one sits
+# inside a hardened slice, which the top's sign-off reads as a macro. The
+# budget therefore counts from the edge at the top's ev_clk pin, which is
+# what at_mean_arrival gives here too, and it is written out so that the
+# flat timing across the hierarchy, which sees the slices' registers,
+# reads the same budget as the top's sign-off. The slices' own budget
+# (730 ps after their registers' mean) is held by their own runs.
 foreach q {0 1 2 3} {
   set quadrant [get_ports q${q}_*]
-  set outside [at_mean_arrival ev_clk$q]
+  set outside [list -clock ev_clk$q]
   set_input_delay {*}$outside -max 454.5 $quadrant
   set_input_delay {*}$outside -min 0 $quadrant
 }

@@ -184,6 +184,14 @@ uses outside the block. It counts from the mean arrival of the clock at the
 block's port registers. The Liberty views carry the block's insertion delay,
 so time the block at the chip level with those views.
 
+The quadrant inputs are the exception. No register of the top runs on a
+quadrant clock, because every one sits inside a hardened slice, so their
+budget counts from the ``ev_clk{q}`` edge at the top's pin. The quadrant's
+data must therefore change no earlier than that edge and settle within
+455 ps of it. The top delays these inputs on their way to the slices so
+that data changing right at the edge still meets the hold time of the
+slice's capture flops, which see the clock about 300 ps later.
+
 .. list-table::
    :header-rows: 1
 

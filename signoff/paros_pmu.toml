@@ -2,6 +2,9 @@
 include = "signoff/paros_pmu.limits.toml"
 design = "design.json"
 
+# The top's timing and drc take longer than a block's
+patience = 2.0
+
 [files]
 synth = "build/paros_pmu/1_synth.v"
 odb = "build/paros_pmu/6_final.odb"
@@ -53,8 +56,20 @@ lef = "build/paros_slice_west/views/paros_slice_west.lef"
 gds = "build/paros_slice_west/views/paros_slice_west.gds"
 lib = { slow = "build/paros_slice_west/views/paros_slice_west_SS.lib", typical = "build/paros_slice_west/views/paros_slice_west_TT.lib", fast = "build/paros_slice_west/views/paros_slice_west_FF.lib" }
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "the slave takes a burst as single transfers and ignores the protection bits, and HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, which it treats alike"
+
 # Resets
 # ev_rst0_n to ev_rst3_n reach only the slices, which synchronize them inside.
+[[crossing]]
+scheme = "reset"
+from = ["ev_rst*_n"]
+to = ["u_slice*.ev_rst_n"]
+reason = "each quadrant's reset goes straight to its slice, whose own run proves the synchronizers behind the pin"
+
 [[crossing]]
 scheme = "reset"
 from = ["prof_rst_n"]
@@ -73,6 +88,21 @@ scheme = "other"
 from = ["prof_rst_n", "ahb_resetn"]
 modes = ["shift"]
 reason = "the tester holds every reset released while the chains shift"
+
+# Epoch into the slices
+[[crossing]]
+scheme = "other"
+from = ["epoch[8]_reg", "epoch_gray[*]_reg"]
+to = ["u_slice*.epoch"]
+reason = "Gray-coded epoch and its registered top bit, sampled inside each slice by a two-stage synchronizer that the slice's own run proves"
+
+# Chain outputs in the mode func
+[[crossing]]
+scheme = "other"
+from = ["u_slice*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a chain's last flop drives scan_out, which carries data only in the mode shift; with scan_en at 0 nothing reads it"
 
 # AHB bridge between hclk and prof_clk
 [[crossing]]
