@@ -203,7 +203,7 @@ define top_eco
 endef
 
 top-eco: top-route
-	$(call top_eco,6_2_route,6_3_eco,func,setup hold)
+	$(call top_eco,6_2_route,6_3_eco,func,slew setup hold)
 	$(call top_eco,6_3_eco,6_4_eco,shift,hold)
 
 top-final: top-eco
