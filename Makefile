@@ -14,6 +14,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/bench.mk
 include flow/backend.mk
+include flow/signoff.mk
 
 ci:
 	bash scripts/ci_checks.sh

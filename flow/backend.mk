@@ -28,6 +28,7 @@ slice-clock-table: $(SLICE_LEVELS:%=%-clock-table)
 # The table must fail where a limit is missed, here an insertion limit of
 # 100 ps on the routed south outline
 slice-clock-table-test: paros_slice_south-final
+	@mkdir -p build/backend
 	! $(PYTHON_EXE) scripts/clock_table.py build/paros_slice_south/6_final.odb build/paros_slice_south/6_final.spef \
 	  --sdc constraints/slice_func.sdc --limit ev_clk:100:80 --limit prof_clk:200:100 \
 	  --report build/backend/clock_table_test.rpt > build/backend/clock_table_test.log 2>&1
