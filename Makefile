@@ -15,6 +15,7 @@ include flow/checks.mk
 include flow/bench.mk
 include flow/backend.mk
 include flow/signoff.mk
+include flow/scan.mk
 
 ci:
 	bash scripts/ci_checks.sh
