@@ -93,8 +93,11 @@ foreach q {0 1 2 3} {
 # of the faster clock bounds the skew between the held bits and the request,
 # and hold is left to the synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks prof_clk]
+# No hold check from hclk to prof_clk
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks prof_clk]
+# Bound prof_clk to hclk alike
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks prof_clk] -to [get_clocks hclk]
+# No hold check from prof_clk to hclk
 set_false_path -hold -from [get_clocks prof_clk] -to [get_clocks hclk]
 
 # AHB reset into prof_clk
@@ -119,4 +122,5 @@ set_false_path -hold -to [get_pins {u_slice*/epoch[*]}]
 set outside [at_mean_arrival prof_clk]
 set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Leave the chain outputs untimed in this mode
 set_false_path -to [get_ports {scan_out[*]}]

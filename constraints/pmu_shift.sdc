@@ -41,4 +41,5 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # to the synchronizer.
 set resets [get_ports {prof_rst_n ev_rst0_n ev_rst1_n ev_rst2_n ev_rst3_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
+# No hold check on an asynchronous reset
 set_false_path -hold -from $resets

@@ -4,8 +4,8 @@ Paros-PMU design review
 The plan behind the Paros-PMU specification was reviewed before design work
 by working concrete cases through it, and every fault below was shown with a
 failing case. Rows R1 to R12 come from that review, rows S1 to S4 from a
-later reading of the plan, and rows S5 to S8 from the model, the RTL and the
-first placement. The specification carries each fix. A run named
+later reading of the plan, rows S5 to S8 from the model, the RTL and the
+first placement, and rows S9 and S10 from the first routed pass. The specification carries each fix. A run named
 test=NAME is the top-level testbench run with ``+test=NAME``.
 
 .. list-table::
@@ -217,3 +217,25 @@ test=NAME is the top-level testbench run with ``+test=NAME``.
      - The trace reader moves onto bank group A's gated clock, whose gate
        opens while ``CTRL.trace`` is set or a record waits on the link.
      - make gated-share
+   * - S9
+     - The quadrant budget read two ways. The top's sign-off sees the slices
+       as Liberty views and no top register on ``ev_clk{q}``, so 455 ps
+       counts from the edge at the top pin, and hold into the slices' capture
+       flops, which see the clock about 240 ps later at SS, needs about
+       220 ps of delay. Flat timing counted the same 455 ps from the slices'
+       register mean (308 ps) and missed setup by 217 ps through that delay.
+     - high
+     - The top's constraints count the quadrant budget from the top pin in
+       every view, the top places the hold delay cells, and the integration
+       notes state the window at the pin.
+     - the top's sign-off (slack) and the flat timing across the hierarchy
+       (make flat-timing)
+   * - S10
+     - In the mode shift the top's flow held ``test_mode`` at 1, so OpenSTA
+       passed no edge through the regional gates and left their registers
+       untimed, while sign-off timed them. The routed top missed shift hold
+       by 50 ps at SS from ``scan_in[16]`` into bank group A.
+     - medium
+     - The flow frees ``test_mode`` after reading the mode and takes it out
+       of timing, so every shift repair sees the gated registers.
+     - the top's sign-off in the mode shift

@@ -21,6 +21,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [concat $dont_use_cells $dont_map_cells DFFASRHQN*]
 
+# Free the delay cells for hold repair
+# The platform bars every *xp* cell, the HB delay cells among them. The
+# quadrant inputs need about 220 ps of hold delay each at SS, because the
+# slices' capture flops see ev_clk that long after the pin, and plain
+# buffers give it only in chains of ten.
+unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
 # Time the gated registers in the mode shift
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
 # with test_mode held high every register behind a regional gate is left
