@@ -336,8 +336,12 @@ dict for {name region} $regions {
   }
 }
 puts "cts: leaf nets $leaf_nets"
+# Keep the leaf clusters small
+# With the default clusters, 12 of bank group B's flops saw 67 ps of
+# clock slew at TT on the routed layout, over the 60 ps that sign-off
+# allows.
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_leaf_cells -sink_clustering_enable \
-  -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_size 12 -sink_clustering_max_diameter 30 -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
