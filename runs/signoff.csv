@@ -1,0 +1,18 @@
+name,figure,value
+paros_slice_west,bench_count_rate,48
+paros_slice_west,bench_drain_cycles_per_counter,1
+paros_slice_west,bench_window_end_ns,3679
+paros_slice_west,bench_window_start_ns,1757.1
+paros_slice_west,cell_area_um2,3869.28
+paros_slice_west,core_area_um2,6677.06
+paros_slice_west,die_area_um2,7056.14
+paros_slice_west,excepted_endpoints,497
+paros_slice_west,exceptions,18
+paros_slice_west,hold_slack_ns,0.000778
+paros_slice_west,max_delays_ns,1.9
+paros_slice_west,period_ns,1
+paros_slice_west,power_mw,9.85277
+paros_slice_west,setup_slack_ns,0.004529
+paros_slice_west,synth_cells,28314
+paros_slice_west,timed_endpoints,16906
+paros_slice_west,wire_length_um,151088
