@@ -1,4 +1,21 @@
 name,figure,value
+paros_slice_south,bench_count_rate,48
+paros_slice_south,bench_drain_cycles_per_counter,1
+paros_slice_south,bench_window_end_ns,3679
+paros_slice_south,bench_window_start_ns,1757.1
+paros_slice_south,cell_area_um2,3909.31
+paros_slice_south,core_area_um2,6680.18
+paros_slice_south,die_area_um2,7059.37
+paros_slice_south,excepted_endpoints,497
+paros_slice_south,exceptions,18
+paros_slice_south,hold_slack_ns,0.000173
+paros_slice_south,max_delays_ns,1.9
+paros_slice_south,period_ns,1
+paros_slice_south,power_mw,10.3287
+paros_slice_south,setup_slack_ns,0.000179
+paros_slice_south,synth_cells,28314
+paros_slice_south,timed_endpoints,16906
+paros_slice_south,wire_length_um,152717
 paros_slice_west,bench_count_rate,48
 paros_slice_west,bench_drain_cycles_per_counter,1
 paros_slice_west,bench_window_end_ns,3679
