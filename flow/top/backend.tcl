@@ -30,6 +30,7 @@ set sram_leaf_cell BUFx16f_ASAP7_75t_L
 # a cell behind a trunk repeater. The platform bars the HB cells from
 # repair, so they are placed here by name.
 set balance_margin 3.0
+set sink_pad_margin 20.0
 set balance_rounds 12
 set delay_steps {30 BUFx2_ASAP7_75t_L 75 HB2xp67_ASAP7_75t_L 95 HB3xp67_ASAP7_75t_L 115 HB4xp67_ASAP7_75t_L}
 

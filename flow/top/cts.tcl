@@ -475,6 +475,56 @@ dict for {cell delay} $measured {
   puts [format "cts: %s measured at %.1f ps" $cell $delay]
 }
 
+# Pad the early registers of each branch
+# A register far from the rest of its branch, such as an enable register
+# beside its gate, can land on a buffer high in the leaf tree and see the
+# clock 50 ps before its branch. Delay cells go in front of its clock pin
+# until it is within sink_pad_margin of the branch mean.
+set padded 0
+dict for {name region} $regions {
+  switch [dict get $region kind] {
+    gate - banks { set net [dict get $region net] }
+    ungated - tree { set net [dict get $region branch] }
+    default { continue }
+  }
+  lassign [branch_latency $net] mean
+  foreach iterm [tree_sinks $net] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set shortfall [expr {$mean - [pin_arrival $iterm]}]
+    set step 0
+    while {$shortfall > $sink_pad_margin} {
+      set best ""
+      set best_delay 0.0
+      dict for {cell delay} $measured {
+        if {$delay <= $shortfall && $delay > $best_delay} {
+          set best $cell
+          set best_delay $delay
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      set source [$iterm getNet]
+      set delayed [odb::dbNet_create $block clock_pad${padded}_net]
+      $iterm disconnect
+      $iterm connect $delayed
+      lassign [inst_centre $inst] x y
+      add_buffer $best clock_pad$padded [expr {$x - 1.0}] $y $source $delayed
+      incr padded
+      set shortfall [expr {$shortfall - $best_delay}]
+      puts [format "cts: %s of %s padded with %s" [$iterm getName /] $name $best]
+    }
+  }
+}
+if {$padded} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $padded delay cells in front of early registers"
+
 # Report each branch
 set report [open $out_dir/reports/cts_branches.txt w]
 dict for {name region} $regions {
