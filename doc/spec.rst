@@ -679,3 +679,38 @@ of edge 1, where the phase is close to zero. The worst case is therefore
 nearer 5 cycles, and the margin covers the wire from the slice pin to the
 synchronizer. The IR row and every path through a bank rest on the SRAMs'
 typical-only view and are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f7d6038, the last commit that changed
+``rtl/``. The first routed pass of every level called for no RTL change:
+its misses were in the constraints, the clock trees and the repairs, and
+they were fixed there. Any later RTL change needs a reason from a report,
+a review row or a failing test, and the sign-off's coverage check runs in
+CI on every landing.
+
+The final outlines and core areas of the first routed pass set the die
+area goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Core (um)
+     - Row area (um2)
+     - Cell area (um2)
+     - Utilization
+   * - ``paros_slice_south``
+     - 117.77 x 59.94
+     - 115.61 x 57.78
+     - 6,680
+     - 3,909
+     - 58.5%
+   * - ``paros_slice_west``
+     - 59.94 x 117.72
+     - 57.78 x 115.56
+     - 6,677
+     - 3,869
+     - 57.9%

@@ -131,6 +131,55 @@ ECO's default. The west outline was built with the setup ECO.
      - -8.3 ps (FF)
      - 0
 
+Fourth pass
+-----------
+
+Two changes went into this pass, both ahead of detailed routing. Every
+repair after the tree and at global route now aims at a setup margin of
+20 ps, and global routing repairs in up to three rounds, each followed by
+legalization and an incremental route, because the earlier single round
+ended at +56 ps in its own estimate and lost about 70 ps once the repaired
+cells were legalized and routed again. The event-edge inputs also get
+their earliest change 20 ps after the mean ``scan_clk`` arrival in the mode
+shift, which is the slice's own budget for those pins. The top delivers
+them through its hold delay cells and times them into the slice's Liberty
+hold arcs.
+
+::
+
+  route: repair round 0 leaves setup 0.6 ps at the slow corner        (west)
+  route: repair round 2 leaves setup -2.4 ps at the slow corner       (south)
+  eco: setup 3.6 ps and hold 0.3 ps need no hold repair               (west)
+  eco: setup 6.5 ps, hold -5.5 ps, repairing hold                     (south)
+  SIGNOFF PASS paros_slice_west: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The south outline's worst path at global route was an event input behind
+three hold buffers, and its ECO added or resized 160 cells on 2,803
+rerouted nets with no router marker. Its sign-off passed every check, with
+only its pending rows left to remove, at setup +0.18 ps and hold +0.17 ps.
+
+.. list-table:: Fourth pass, sign-off figures
+   :header-rows: 1
+
+   * - Outline
+     - Setup WNS
+     - Hold WNS
+     - Power
+     - Cell area
+     - Verdict
+   * - south
+     - +0.18 ps
+     - +0.17 ps
+     - 10.33 mW
+     - 3,909 um2
+     - every check passed (run at commit 827d2ba with --record); the run at 02b4f23 decides
+   * - west
+     - +4.53 ps
+     - +0.78 ps
+     - 9.85 mW
+     - 3,869 um2
+     - SIGNOFF PASS (run at commit fafa7a9 with --record)
+
 Not checked here: flat timing with the top, and the views against a flat
 run. The SPEF of each corner is one extraction, since ASAP7 has one set of
 RC rules.

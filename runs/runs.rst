@@ -139,3 +139,25 @@ with ideal clocks until the clock tree is built; hold is at FF once it is.
      - 0 router markers, drc and lvs pass
      - 3,917 um2, 59%
      - paros_slice_route.rst
+   * - fourth routing pass, 20 ps setup margin in rounds, shift budget of the event inputs
+     - f806b4f
+     - paros_slice_south
+     - sign-off, SIGNOFF PASS
+     - +0.18 (sign-off)
+     - 0
+     - +0.17 (sign-off, every mode and corner)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 3,909 um2, 58.5%
+     - paros_slice_route.rst, runs/signoff.csv
+   * - fourth routing pass, 20 ps setup margin in rounds, shift budget of the event inputs
+     - f806b4f
+     - paros_slice_west
+     - sign-off, SIGNOFF PASS
+     - +4.53 (sign-off)
+     - 0
+     - +0.78 (sign-off, every mode and corner)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 3,869 um2, 57.9%
+     - paros_slice_route.rst, runs/signoff.csv

@@ -37,6 +37,11 @@ set delay_steps {30 BUFx2_ASAP7_75t_L 75 HB2xp67_ASAP7_75t_L 95 HB3xp67_ASAP7_75
 # Repair after the tree (ps)
 set hold_margin 10
 
+# Extra hold margin on the quadrant inputs (ps)
+# Flat timing read hold into the slices' capture flops 14 ps worse at FF
+# than the top did through the slices' Liberty views.
+set quadrant_hold_margin 20
+
 # Global routing
 # A quarter of each layer is held back for the detailed router.
 set route_layer_adjustment 0.25

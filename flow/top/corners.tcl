@@ -40,3 +40,14 @@ proc free_gate_test_enable {mode} {
     set_false_path -from [get_ports test_mode]
   }
 }
+
+# Widen the quadrant inputs' hold margin in this session
+# The earliest change is moved before the edge by the margin, for repair
+# alone. The constraints themselves keep it at the edge.
+proc widen_quadrant_hold {mode margin} {
+  if {$mode eq "func"} {
+    foreach q {0 1 2 3} {
+      set_input_delay -min -$margin -clock ev_clk$q [get_ports q${q}_* -filter "direction == input"]
+    }
+  }
+}

@@ -561,6 +561,12 @@ foreach q {0 1 2 3} {
     set best ""
     set best_delay 0.0
     dict for {cell delay} $measured {
+      # Balance with plain buffers alone
+      # The trunk to the prof_clk pin is made of buffers, and an HB delay
+      # cell that matched it at SS left the ev_clk pin 63 ps early at FF.
+      if {![string match BUF* $cell]} {
+        continue
+      }
       if {$delay <= $shortfall + $balance_margin && $delay > $best_delay} {
         set best $cell
         set best_delay $delay

@@ -25,6 +25,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc constraints/pmu_$::env(ECO_MODE).sdc
 free_gate_test_enable $::env(ECO_MODE)
+widen_quadrant_hold $::env(ECO_MODE) $quadrant_hold_margin
 set report_prefix $out_dir/reports/$::env(ECO_OUTPUT)
 report_top_stage ${report_prefix}_before
 

@@ -19,6 +19,7 @@ set mode $::env(REPAIR_MODE)
 set ::clock_tree_built 1
 read_sdc constraints/pmu_$mode.sdc
 free_gate_test_enable $mode
+widen_quadrant_hold $mode $quadrant_hold_margin
 set name $::env(REPAIR_NAME)
 report_top_stage $out_dir/reports/${name}_before
 
