@@ -65,10 +65,16 @@ reason = "the slave takes a burst as single transfers and ignores the protection
 # Resets
 # ev_rst0_n to ev_rst3_n reach only the slices, which synchronize them inside.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["ev_rst*_n"]
 to = ["u_slice*.ev_rst_n"]
-reason = "each quadrant's reset goes straight to its slice, whose own run proves the synchronizers behind the pin"
+reason = "each quadrant's reset goes straight to its slice, whose own run proves the reset synchronizers behind the pin"
+
+[[crossing]]
+scheme = "other"
+from = ["prof_rst_n"]
+to = ["u_slice*.prof_rst_n"]
+reason = "the main reset also goes straight to each slice, whose own run proves the reset synchronizers behind the pin"
 
 [[crossing]]
 scheme = "reset"
@@ -99,7 +105,7 @@ reason = "Gray-coded epoch and its registered top bit, sampled inside each slice
 # Chain outputs in the mode func
 [[crossing]]
 scheme = "other"
-from = ["u_slice*.scan_out"]
+from = ["u_slice*.scan_out", "bridge_data[*]_reg"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "a chain's last flop drives scan_out, which carries data only in the mode shift; with scan_en at 0 nothing reads it"

@@ -494,7 +494,20 @@ dict for {name region} $regions {
       continue
     }
     set shortfall [expr {$mean - [pin_arrival $iterm]}]
-    set step 0
+
+    # Give a register on a net of clock buffers a cell of its own
+    # It hangs on a long wire between the leaf buffers, and its clock pin
+    # saw 124 ps of slew at TT, so it gets the shortest cell even where it
+    # is not early.
+    set mixed 0
+    foreach load [input_pins [$iterm getNet]] {
+      if {[is_buffer [$load getInst]]} {
+        set mixed 1
+      }
+    }
+    if {$mixed && $shortfall > -$sink_pad_margin && $shortfall <= $sink_pad_margin} {
+      set shortfall [expr {$sink_pad_margin + 0.1}]
+    }
     while {$shortfall > $sink_pad_margin} {
       set best ""
       set best_delay 0.0
@@ -504,9 +517,14 @@ dict for {name region} $regions {
           set best_delay $delay
         }
       }
+      if {$best eq "" && $mixed} {
+        set best [lindex $delay_steps 1]
+        set best_delay $shortfall
+      }
       if {$best eq ""} {
         break
       }
+      set mixed 0
       set source [$iterm getNet]
       set delayed [odb::dbNet_create $block clock_pad${padded}_net]
       $iterm disconnect
