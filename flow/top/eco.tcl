@@ -56,7 +56,9 @@ if {"slew" in $repairs} {
   # Case analysis hides the loads of scan_en and test_mode from
   # repair_design, and their routed wires broke the slew limit.
   unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design
+  # Aim 20% below the limit, since the configuration bus to the slices
+  # left at 344 ps against 320 after the first routed repair.
+  repair_design -slew_margin 20
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 if {"setup" in $repairs} {
