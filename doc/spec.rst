@@ -714,3 +714,9 @@ area goal.
      - 6,677
      - 3,869
      - 57.9%
+   * - ``paros_pmu``
+     - 255.74 x 325.62 box, L of 52,989 um2 (notch from 107.57, 121.23)
+     - 255.74 x 324.54 box
+     - 15,364
+     - 2,777 of standard cells, beside 4 slices and 12 SRAMs
+     - 18.1% of the rows

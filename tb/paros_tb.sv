@@ -2960,7 +2960,7 @@ module paros_tb;
     real start;
     real top_ns;
     real took;
-    int slices [2] = '{1, 2};
+    int slices [3] = '{1, 2, 3};
 
     start = $realtime;
     read_reg(REG_ID, data);
