@@ -117,9 +117,11 @@ test=NAME is the top-level testbench run with ``+test=NAME``.
      - Every ungated sink, enable registers included, is padded to the gated
        leaf latency, with one leaf-latency target per tree tuned after the
        leaves are built. The enable path keeps 582 ps.
-     - per-region clock table from the routed databases (scripts/clock_table.py): both slice outlines pass, with enable slack of
-       at least 456 ps and skew of at most 36.7 ps. The top's table and the
-       flat timing across the hierarchy are not yet run.
+     - per-region clock tables from the routed databases: both slice
+       outlines pass (skew at most 37.3 ps, enable slack at least 470 ps),
+       and the top's table passes (``prof_clk`` 445.6 ps and 95.4 ps of
+       skew from the top pin, enable slack at least 458 ps) once early
+       registers of each branch got a delay cell of their own
    * - R11
      - A 2.0% IR share for the top did not close. The south band carries
        22 mW of macros in about 6,600 um2 (3.3 W/mm2). That is twice the
@@ -128,10 +130,10 @@ test=NAME is the top-level testbench run with ``+test=NAME``.
      - medium
      - Slice 0.5% and top 2.5%, with feed points at 45 um pitch or less,
        each spread over a 16 um pad.
-     - static IR of the top on the floorplan before placement (``make
-       top-ir``): 1.78% on VDD and 1.72% on VSS, an estimate with the slices
-       at 10 mW each. signoff ir at each level is not yet run on a final
-       database.
+     - static IR of the top on the floorplan (``make top-ir``, 1.18%) and
+       sign-off's ir at each level: both slices pass, and the routed top
+       reads 3.73% on VSS under the histogram register files, where the
+       east arm's M8 and M9 straps end 9 um below the notch (open)
    * - R12
      - Making the die the bounding box loses the L. The hand-off LEF would be
        a 248 x 315 um block obstructing the 144 x 197 um notch, and the
@@ -141,8 +143,9 @@ test=NAME is the top-level testbench run with ``+test=NAME``.
        the notch. The ``die_area_um2`` goal counts the box, and the
        floorplan check measures the L.
      - floorplan check script in CI (notch free of rows, cells and signal
-       wires), which passes in CI, and a check of the written LEF
-       (scripts/check_lef_top.py), which is not yet run on a final view.
+       wires), which also passes on the routed top, and the check of the
+       written LEF (``make top-check-lef``), which passes on the hand-off
+       LEF and fails on the bare abstract
    * - S1
      - One stopped ``ev_clk`` ended snapshots for all four slices, because
        the timer waits for every record. With ``ev_clk2`` stopped after epoch

@@ -83,7 +83,30 @@ reset and chain-output crossings into the slices listed as such.
      - 330.1 ps at most
 
 The 20 ps of extra hold margin on the quadrant inputs left their setup at
-+3.6 ps at SS in the top's own view. The sign-off of the second pass is summarized in the README and its open
++3.6 ps at SS in the top's own view.
+
+Sign-off of the second pass passed slack in both modes (setup +3.6 ps,
+hold +8.1 ps), crossings, lvs, equivalence, gate-level simulation, mutants
+and the levels check, and failed on four items::
+
+  fail slew/func/SS: 24 pins over; worst u_group_a.g_bank[3].address[6]_reg/SE 0.4142 ns (at most 0.32)
+  fail slew/func/TT: 66.377 ps (at most 60), u_group_b.data[52]_reg/CLK; 11 of 2305 pins over
+  fail drop/VSS: 3.7303 % (at most 2.5), 26.1 mV at u_histogram_region.u_gate.u_icg_banks (149.229, 119.34)
+  fail rule/V7.AUX.1: 42 of 'V7 must be inside M7 and M8' at (157.01, 4.44) in paros_pmu
+
+Flat timing of the second pass::
+
+  flat_timing: func   SS  all groups setup wns    -17.5 ps
+  flat_timing: func   FF  all groups hold  wns      3.4 ps
+  flat_timing: shift  SS  all groups hold  wns    -32.1 ps
+  flat_timing: shift  FF  all groups hold  wns    -18.5 ps
+
+The quadrant inputs into slices 0 and 1 now miss setup, since the extra
+hold margin added delay cells whose delay at SS is about 2.4 times that at
+FF. The shift-mode misses run from the top's epoch register into slice 1's
+epoch synchronizer, whose hold the slice's own constraints leave to the
+synchronizer in every mode and the top's shift constraints still time.
+The sign-off of the second pass is summarized in the README and its open
 items stand in signoff/pending with their figures.
 
 Not yet fixed

@@ -161,3 +161,25 @@ with ideal clocks until the clock tree is built; hold is at FF once it is.
      - 0 router markers, drc and lvs pass
      - 3,869 um2, 57.9%
      - paros_slice_route.rst, runs/signoff.csv
+   * - top, first routed pass
+     - 58381a0
+     - paros_pmu
+     - sign-off, SIGNOFF FAIL
+     - +1.1 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0 router markers, lvs passes, 42 V7.AUX.1
+     - 2,723 um2 of cells
+     - paros_pmu_route.rst
+   * - top, second routed pass
+     - c79e5f4
+     - paros_pmu
+     - sign-off, SIGNOFF FAIL on ir, drc, clocks and electrical
+     - +3.6 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0 router markers, lvs passes, 42 V7.AUX.1
+     - 2,777 um2 of cells, 18.1% of the rows
+     - paros_pmu_route.rst
