@@ -140,7 +140,7 @@ reason = "scan flops and chains are put in after synthesis, and the scan ports a
 # by make top-ir (flow/top/ir.tcl, reports/feed_points.toml) and pasted here.
 [power]
 sources.VDD = [
-  ["M9", 15.500, 4.940], ["M9", 15.500, 10.800], ["M9", 15.500, 16.800], ["M9", 4.700, 4.940], ["M9", 4.700, 10.800], ["M9", 4.700, 16.800],
+  ["M9", 15.500, 10.800], ["M9", 15.500, 16.800], ["M9", 4.700, 10.800], ["M9", 4.700, 16.800],
   ["M9", 15.500, 48.000], ["M9", 15.500, 54.000], ["M9", 15.500, 60.000], ["M9", 4.700, 48.000], ["M9", 4.700, 54.000], ["M9", 4.700, 60.000],
   ["M9", 15.500, 91.200], ["M9", 15.500, 97.200], ["M9", 15.500, 103.200], ["M9", 4.700, 91.200], ["M9", 4.700, 97.200], ["M9", 4.700, 103.200],
   ["M9", 15.500, 134.400], ["M9", 15.500, 140.400], ["M9", 15.500, 146.400], ["M9", 4.700, 134.400], ["M9", 4.700, 140.400], ["M9", 4.700, 146.400],
@@ -148,7 +148,7 @@ sources.VDD = [
   ["M9", 15.500, 220.800], ["M9", 15.500, 226.800], ["M9", 15.500, 232.800], ["M9", 4.700, 220.800], ["M9", 4.700, 226.800], ["M9", 4.700, 232.800],
   ["M9", 15.500, 264.000], ["M9", 15.500, 270.000], ["M9", 15.500, 276.000], ["M9", 4.700, 264.000], ["M9", 4.700, 270.000], ["M9", 4.700, 276.000],
   ["M9", 15.500, 307.200], ["M9", 15.500, 313.200], ["M9", 15.500, 319.200], ["M9", 4.700, 307.200], ["M9", 4.700, 313.200], ["M9", 4.700, 319.200],
-  ["M9", 58.700, 4.940], ["M9", 58.700, 10.800], ["M9", 58.700, 16.800], ["M9", 47.900, 4.940], ["M9", 47.900, 10.800], ["M9", 47.900, 16.800],
+  ["M9", 58.700, 10.800], ["M9", 58.700, 16.800], ["M9", 47.900, 10.800], ["M9", 47.900, 16.800],
   ["M9", 58.700, 48.000], ["M9", 58.700, 54.000], ["M9", 58.700, 60.000], ["M9", 47.900, 48.000], ["M9", 47.900, 54.000], ["M9", 47.900, 60.000],
   ["M9", 58.700, 91.200], ["M9", 58.700, 97.200], ["M9", 58.700, 103.200], ["M9", 47.900, 91.200], ["M9", 47.900, 97.200], ["M9", 47.900, 103.200],
   ["M9", 58.700, 134.400], ["M9", 58.700, 140.400], ["M9", 58.700, 146.400], ["M9", 47.900, 134.400], ["M9", 47.900, 140.400], ["M9", 47.900, 146.400],
@@ -156,21 +156,21 @@ sources.VDD = [
   ["M9", 58.700, 220.800], ["M9", 58.700, 226.800], ["M9", 58.700, 232.800], ["M9", 47.900, 220.800], ["M9", 47.900, 226.800], ["M9", 47.900, 232.800],
   ["M9", 58.700, 264.000], ["M9", 58.700, 270.000], ["M9", 58.700, 276.000], ["M9", 47.900, 264.000], ["M9", 47.900, 270.000], ["M9", 47.900, 276.000],
   ["M9", 58.700, 307.200], ["M9", 58.700, 313.200], ["M9", 58.700, 319.200], ["M9", 47.900, 307.200], ["M9", 47.900, 313.200], ["M9", 47.900, 319.200],
-  ["M9", 101.900, 4.940], ["M9", 101.900, 10.800], ["M9", 101.900, 16.800], ["M9", 91.100, 4.940], ["M9", 91.100, 10.800], ["M9", 91.100, 16.800],
+  ["M9", 101.900, 10.800], ["M9", 101.900, 16.800], ["M9", 91.100, 10.800], ["M9", 91.100, 16.800],
   ["M9", 101.900, 48.000], ["M9", 101.900, 54.000], ["M9", 101.900, 60.000], ["M9", 91.100, 48.000], ["M9", 91.100, 54.000], ["M9", 91.100, 60.000],
   ["M9", 101.900, 91.200], ["M9", 101.900, 97.200], ["M9", 101.900, 103.200], ["M9", 91.100, 91.200], ["M9", 91.100, 97.200], ["M9", 91.100, 103.200],
   ["M9", 101.900, 134.400], ["M9", 101.900, 140.400], ["M9", 101.900, 146.400], ["M9", 91.100, 134.400], ["M9", 91.100, 140.400], ["M9", 91.100, 146.400],
   ["M9", 101.900, 177.600], ["M9", 101.900, 183.600], ["M9", 101.900, 189.600], ["M9", 91.100, 177.600], ["M9", 91.100, 183.600], ["M9", 91.100, 189.600],
   ["M9", 101.900, 220.800], ["M9", 101.900, 226.800], ["M9", 101.900, 232.800], ["M9", 91.100, 220.800], ["M9", 91.100, 226.800], ["M9", 91.100, 232.800],
   ["M9", 101.900, 264.000], ["M9", 101.900, 270.000], ["M9", 101.900, 276.000], ["M9", 91.100, 264.000], ["M9", 91.100, 270.000], ["M9", 91.100, 276.000],
-  ["M9", 101.900, 307.200], ["M9", 101.900, 313.200], ["M9", 101.900, 318.740], ["M9", 91.100, 307.200], ["M9", 91.100, 313.200], ["M9", 91.100, 318.740],
-  ["M9", 145.100, 4.940], ["M9", 145.100, 10.800], ["M9", 145.100, 16.800], ["M9", 134.300, 4.940], ["M9", 134.300, 10.800], ["M9", 134.300, 16.800],
+  ["M9", 101.900, 307.200], ["M9", 101.900, 313.200], ["M9", 91.100, 307.200], ["M9", 91.100, 313.200],
+  ["M9", 145.100, 10.800], ["M9", 145.100, 16.800], ["M9", 134.300, 10.800], ["M9", 134.300, 16.800],
   ["M9", 145.100, 48.000], ["M9", 145.100, 54.000], ["M9", 145.100, 60.000], ["M9", 134.300, 48.000], ["M9", 134.300, 54.000], ["M9", 134.300, 60.000],
   ["M9", 145.100, 91.200], ["M9", 145.100, 97.200], ["M9", 145.100, 103.200], ["M9", 134.300, 91.200], ["M9", 134.300, 97.200], ["M9", 134.300, 103.200],
-  ["M9", 188.300, 4.940], ["M9", 188.300, 10.800], ["M9", 188.300, 16.800], ["M9", 177.500, 4.940], ["M9", 177.500, 10.800], ["M9", 177.500, 16.800],
+  ["M9", 188.300, 10.800], ["M9", 188.300, 16.800], ["M9", 177.500, 10.800], ["M9", 177.500, 16.800],
   ["M9", 188.300, 48.000], ["M9", 188.300, 54.000], ["M9", 188.300, 60.000], ["M9", 177.500, 48.000], ["M9", 177.500, 54.000], ["M9", 177.500, 60.000],
   ["M9", 188.300, 91.200], ["M9", 188.300, 97.200], ["M9", 188.300, 103.200], ["M9", 177.500, 91.200], ["M9", 177.500, 97.200], ["M9", 177.500, 103.200],
-  ["M9", 231.500, 4.940], ["M9", 231.500, 10.800], ["M9", 231.500, 16.800], ["M9", 220.700, 4.940], ["M9", 220.700, 10.800], ["M9", 220.700, 16.800],
+  ["M9", 231.500, 10.800], ["M9", 231.500, 16.800], ["M9", 220.700, 10.800], ["M9", 220.700, 16.800],
   ["M9", 231.500, 48.000], ["M9", 231.500, 54.000], ["M9", 231.500, 60.000], ["M9", 220.700, 48.000], ["M9", 220.700, 54.000], ["M9", 220.700, 60.000],
   ["M9", 231.500, 91.200], ["M9", 231.500, 97.200], ["M9", 231.500, 103.200], ["M9", 220.700, 91.200], ["M9", 220.700, 97.200], ["M9", 220.700, 103.200],
 ]
@@ -191,14 +191,14 @@ sources.VSS = [
   ["M9", 78.300, 285.600], ["M9", 78.300, 291.600], ["M9", 78.300, 297.600],
   ["M9", 121.500, 26.400], ["M9", 121.500, 32.400], ["M9", 121.500, 38.400],
   ["M9", 121.500, 69.600], ["M9", 121.500, 75.600], ["M9", 121.500, 81.600],
-  ["M9", 121.500, 111.540],
+  ["M9", 121.500, 111.040],
   ["M9", 164.700, 26.400], ["M9", 164.700, 32.400], ["M9", 164.700, 38.400],
   ["M9", 164.700, 69.600], ["M9", 164.700, 75.600], ["M9", 164.700, 81.600],
-  ["M9", 164.700, 111.540],
+  ["M9", 164.700, 111.040],
   ["M9", 207.900, 26.400], ["M9", 207.900, 32.400], ["M9", 207.900, 38.400],
   ["M9", 207.900, 69.600], ["M9", 207.900, 75.600], ["M9", 207.900, 81.600],
-  ["M9", 207.900, 111.540],
+  ["M9", 207.900, 111.040],
   ["M9", 251.100, 26.400], ["M9", 251.100, 32.400], ["M9", 251.100, 38.400],
   ["M9", 251.100, 69.600], ["M9", 251.100, 75.600], ["M9", 251.100, 81.600],
-  ["M9", 251.100, 111.540],
+  ["M9", 251.100, 111.040],
 ]

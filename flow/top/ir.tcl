@@ -108,23 +108,24 @@ foreach net {VDD VSS} {
       if {abs($centre - $x) > $pad / 2} {
         continue
       }
+      set low [expr {$y0 + 1.0}]
+      set high [expr {$y1 - 1.0}]
+      set placed 0
+      foreach dy {-6 0 6} {
+        set point_y [expr {$y + $dy}]
+        if {$point_y >= $low && $point_y <= $high} {
+          lappend under [format {["M9", %.3f, %.3f]} $centre $point_y]
+          incr placed
+        }
+      }
+
       # Keep a pad that reaches past a strap's end on that strap
       # The east arm's straps stop 9 um short of the notch, under the
       # bottom of the last row of pads, whose points would otherwise all
       # miss them.
-      set low [expr {max($y - $pad / 2, $y0 + 0.5)}]
-      set high [expr {min($y + $pad / 2, $y1 - 0.5)}]
-      if {$low > $high} {
-        continue
-      }
-      set placed {}
-      foreach dy {-6 0 6} {
-        set point_y [expr {min(max($y + $dy, $low), $high)}]
-        set key [format %.3f $point_y]
-        if {$key ni $placed} {
-          lappend placed $key
-          lappend under [format {["M9", %.3f, %.3f]} $centre $point_y]
-        }
+      if {!$placed && $y - $pad / 2 < $high && $y + $pad / 2 > $low} {
+        set point_y [expr {min(max($y, $low), $high)}]
+        lappend under [format {["M9", %.3f, %.3f]} $centre $point_y]
       }
     }
     if {[llength $under]} {
