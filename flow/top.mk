@@ -24,7 +24,8 @@ TOP_SLICE_MW := 10
 TOP_IR_LIMIT := 2.5
 
 # Slice abstracts: the slice's hand-off LEF once it exists, else an
-# abstract of its grid database, else the planned outline
+# abstract of its grid database, else the planned outline, which is the
+# routed slices' own, so that the top's die and grid match theirs
 define top_slice_lef
 $(or $(wildcard build/$(1)/views/$(1).lef),$(TOP_SCRATCH)/slices/$(1).lef)
 endef
@@ -58,7 +59,7 @@ $(TOP_SCRATCH)/slices/%.lef: FORCE
 	else \
 	  $(TOP_STAGE) $@ $(TOP_SCRATCH)/slices/.$*.key "flow/top/slice_lef.py" -- \
 	    python3 flow/top/slice_lef.py --name $* --outline $(subst paros_slice_,,$*) \
-	      $(if $(findstring south,$*),--width 114 --height 57,--width 57 --height 114) --output $@; \
+	      $(if $(findstring south,$*),--width 117.77 --height 59.94,--width 59.94 --height 117.72) --output $@; \
 	fi
 
 top-slices: $(TOP_SLICE_LEFS)
