@@ -109,6 +109,13 @@ synchronizer in every mode and the top's shift constraints still time.
 The sign-off of the second pass is summarized in the README and its open
 items stand in signoff/pending with their figures.
 
+The feed points were then moved a micron inside the strap ends, so that a
+build from a clean checkout, whose planned slice outlines now match the
+routed slices, finds every point on its straps. This dropped 14 VDD points
+at the die's top and bottom edges. ``signoff run --only ir`` with the
+committed points read the same figures (VDD passes with 184 points, VSS
+3.7303% with 70 points).
+
 Not yet fixed
 -------------
 
