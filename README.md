@@ -119,6 +119,11 @@ at every level.
 | `make checks` | the four-state simulation, gated-flop share and SLVT share |
 | `make ci` | the landing checks |
 
+`make signoff` runs every step above in order. Each step was run on its own
+for the figures here, and `make signoff-selftest` saw every own check fail
+on its bad input, but the whole of `make signoff` has not yet been run
+from a clean checkout in one go.
+
 No SDC sets a clock-path slew limit, so the project measures no clock-pin
 slew of its own; the sign-off's own limit (60 ps at TT) applies.
 
