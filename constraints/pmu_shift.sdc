@@ -55,6 +55,14 @@ set_false_path -hold -from [get_ports ahb_resetn] -to [get_pins {u_ahb_reset_pro
 # slices' own constraints. In this mode the synchronizer flops capture
 # scan_clk data, but they are on no chain, and what they capture reaches
 # only D pins of scan flops, which scan_en held high deselects. No shifted
-# value depends on it (make epoch-sync-proof traces this in the slices).
+# value depends on it (make sync-proof traces this in the slices).
 set_max_delay 600 -ignore_clock_latency -to [get_pins {u_slice*/epoch[*]}]
 set_false_path -hold -to [get_pins {u_slice*/epoch[*]}]
+
+# Synchronizers inside the slices
+# The slices' shift constraints give every first synchronizer stage no hold
+# check, for the same reason: the stages are on no chain and no shifted value
+# depends on them. Here scan_clk reaches a slice's ev_clk pin and its
+# prof_clk pin through different trees, so the crossings inside a slice are
+# the ones that this skew reaches. This view sees a slice only at its pins,
+# and flat timing sets the slices' exception again on the flat netlist.

@@ -5,8 +5,8 @@ The plan behind the Paros-PMU specification was reviewed before design work
 by working concrete cases through it, and every fault below was shown with a
 failing case. Rows R1 to R12 come from that review, rows S1 to S4 from a
 later reading of the plan, rows S5 to S8 from the model, the RTL and the
-first placement, rows S9 and S10 from the first routed pass, and rows S11
-to S13 from the second. The specification carries each fix. A run named
+first placement, rows S9 and S10 from the first routed pass, rows S11
+to S13 from the second, and row S14 from the release run's flat timing. The specification carries each fix. A run named
 test=NAME is the top-level testbench run with ``+test=NAME``.
 
 .. list-table::
@@ -263,7 +263,7 @@ test=NAME is the top-level testbench run with ``+test=NAME``.
      - The top's shift constraints give the epoch pins the slices'
        exception, and a netlist trace shows that nothing that shifts out
        depends on the synchronizers.
-     - make epoch-sync-proof and its self-test, make flat-timing
+     - make sync-proof and its self-test, make flat-timing
    * - S13
      - Sign-off powers each 128x64 bank at 5.1 mW, twice the estimate, and
        reads M8 and M9 at 0.4 ohm a square. With 1.6 um straps at a 10.8 um
@@ -272,4 +272,18 @@ test=NAME is the top-level testbench run with ``+test=NAME``.
      - The top's mesh takes eight strap pairs to a pad pitch, 1.6 um wide
        and 1 um apart, and every pad covers three straps of its own net.
      - the top's sign-off (ir)
-
+   * - S14
+     - In the mode shift scan_clk reaches each slice's ev_clk and prof_clk
+       pins through different top trees, while the slices' shift
+       constraints put one ideal clock on both pins. Flat timing missed
+       shift hold by 32.5 ps at FF on slice 1's crossings from ev_clk
+       registers into prof_clk synchronizers. Buffering the scan_clk wires
+       cut the miss to 6.8 ps but pushed the prof_clk skew past its limit,
+       and the opposite crossings had no slack to give.
+     - medium
+     - The slices' shift constraints give every first synchronizer stage no
+       hold check, as across the asynchronous clocks of the functional
+       mode. The stages are on no chain, and a netlist trace shows that
+       nothing that shifts out depends on them. Flat timing sets the same
+       exception on the flat netlist.
+     - make sync-proof and its self-test, make flat-timing

@@ -44,7 +44,7 @@ signoff:
 	   $(STEP) clock-table-west $(SIGNOFF_MAKE) paros_slice_west-clock-table; \
 	   $(STEP) clock-table-top $(SIGNOFF_MAKE) top-timing; \
 	   $(STEP) flat-timing $(SIGNOFF_MAKE) flat-timing; \
-	   $(STEP) epoch-sync-proof $(SIGNOFF_MAKE) epoch-sync-proof; \
+	   $(STEP) sync-proof $(SIGNOFF_MAKE) sync-proof; \
 	   $(STEP) gated-share $(SIGNOFF_MAKE) gated-share CHECK_STAGE=6_final; \
 	   $(STEP) vt-share $(SIGNOFF_MAKE) vt-share CHECK_STAGE=6_final; \
 	   $(STEP) clock-slew $(SIGNOFF_MAKE) clock-slew; } & \
@@ -78,7 +78,7 @@ clock-slew:
 	fi
 
 # Own checks on their bad inputs
-SIGNOFF_SELFTESTS := slice-clock-table-test top-clock-table-test flat-timing-faults checks-selftest epoch-sync-proof-selftest \
+SIGNOFF_SELFTESTS := slice-clock-table-test top-clock-table-test flat-timing-faults checks-selftest sync-proof-selftest \
                      top-check-lef-faults scan-shift-selftest clock-slew-test signoff-summary-test \
                      handoff-selftest clock-table-doc-test
 

@@ -90,6 +90,20 @@ if {$mode eq "shift"} {
   set_false_path -hold -through [get_pins {u_slice*/epoch[*]}]
 }
 
+# Set the slices' synchronizer exception again in the mode shift
+# The slices' shift constraints give every first synchronizer stage no hold
+# check, since the stages are on no chain and no shifted value depends on
+# them (make sync-proof). The count is printed so that a pattern that
+# matches nothing is seen.
+if {$mode eq "shift"} {
+  set synchronizers [get_pins u_slice*/*_sync.stage1*_reg/D]
+  if {[llength $synchronizers] == 0} {
+    fail "no synchronizer first stage found in the slices"
+  }
+  puts "flat_timing: shift, no hold check at [llength $synchronizers] synchronizer first stages in the slices"
+  set_false_path -hold -to $synchronizers
+}
+
 # Report setup and hold per clock
 set report [open $report_dir/${mode}_$corner.txt w]
 set worst {}
@@ -124,6 +138,23 @@ foreach side {max min} {
   set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   dict set worst $side $slack
   set line [format "%-6s %-3s all groups %-5s wns %8.1f ps" $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] $slack]
+  puts $report $line
+  puts "flat_timing: $line"
+}
+
+# Hold inside each slice
+# Register-to-register hold within one slice, which the slice's own run
+# should leave with a few ps to spare, since flat timing reads it worse.
+foreach {instance level} $slices {
+  set cells [get_cells $instance/*]
+  set paths [find_timing_paths -path_delay min -from $cells -to $cells -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    set line [format "%-6s %-3s inside %-8s hold  no path" $mode $corner $instance]
+  } else {
+    set path [lindex $paths 0]
+    set line [format "%-6s %-3s inside %-8s hold  wns %8.1f ps to %s" $mode $corner $instance \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
   puts $report $line
   puts "flat_timing: $line"
 }

@@ -12,7 +12,7 @@ LEVELS = ["paros_slice_south", "paros_slice_west", "paros_pmu"]
 
 # Steps of make signoff, in order, with the file that each build leaves
 STEPS = ["build-south", "build-west", "build-top", "lef-top", "floorplan-top"] + LEVELS + [
-    "clock-table-south", "clock-table-west", "clock-table-top", "flat-timing", "epoch-sync-proof", "gated-share", "vt-share",
+    "clock-table-south", "clock-table-west", "clock-table-top", "flat-timing", "sync-proof", "gated-share", "vt-share",
     "clock-slew", "xprop", "xprop-netlist", "scan-shift"]
 BUILT = {
     "build-south": "build/paros_slice_south/views/paros_slice_south.gds",
@@ -282,7 +282,7 @@ def judge(name, step, pending):
         state, figure = judge_top_table(step)
     elif name == "flat-timing":
         state, figure = judge_flat(step)
-    elif name in ("epoch-sync-proof", "gated-share", "vt-share"):
+    elif name in ("sync-proof", "gated-share", "vt-share"):
         state, figure = judge_lines(step, name)
     elif name == "clock-slew":
         state, figure = judge_slew(step)

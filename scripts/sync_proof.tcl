@@ -1,7 +1,16 @@
-# Epoch synchronizer proof for scan shift
+# Synchronizer proof for scan shift
+#
+# The slices' shift constraints give every first synchronizer stage no hold
+# check, and the top's give the epoch pins none. This trace proves on the
+# netlist what those exceptions rest on: each epoch pin reaches only its own
+# first stage, every first stage is a non-scan flop, and what any first
+# stage captures reaches, through logic and non-scan flops, only the D pins
+# of scan flops whose SE is 1 and the enables of clock gates whose SE is 1
+# with scan_en and test_mode held high. No port, chain input, clock, reset
+# or macro pin reads it.
 
 proc stop {status message} {
-  puts "epoch_sync_proof: $message"
+  puts "sync_proof: $message"
   exit $status
 }
 
@@ -47,7 +56,7 @@ proc plain_name {object} {
 proc violation {message} {
   global level violations
   incr violations
-  puts "epoch_sync_proof: $level violation: $message"
+  puts "sync_proof: $level violation: $message"
 }
 
 # Sort an input pin by its Liberty cell
@@ -92,15 +101,15 @@ proc shift_value {name} {
 }
 
 # Read the options
-foreach name {EPOCH_PROOF_LEVEL EPOCH_PROOF_DB FLOW_HOME} {
+foreach name {SYNC_PROOF_LEVEL SYNC_PROOF_DB FLOW_HOME} {
   if {![info exists ::env($name)]} {
     stop 2 "FAIL, cannot run: $name is not set"
   }
 }
-set level $::env(EPOCH_PROOF_LEVEL)
-set database $::env(EPOCH_PROOF_DB)
-set fault [expr {[info exists ::env(EPOCH_PROOF_FAULT)] ? $::env(EPOCH_PROOF_FAULT) : ""}]
-set scan_enable [expr {[info exists ::env(EPOCH_PROOF_SCAN_EN)] ? $::env(EPOCH_PROOF_SCAN_EN) : 1}]
+set level $::env(SYNC_PROOF_LEVEL)
+set database $::env(SYNC_PROOF_DB)
+set fault [expr {[info exists ::env(SYNC_PROOF_FAULT)] ? $::env(SYNC_PROOF_FAULT) : ""}]
+set scan_enable [expr {[info exists ::env(SYNC_PROOF_SCAN_EN)] ? $::env(SYNC_PROOF_SCAN_EN) : 1}]
 if {![file exists $database]} {
   stop 2 "$level FAIL, cannot run: missing $database"
 }
@@ -116,16 +125,25 @@ if {$fault eq ""} {
   }
 }
 
-puts "epoch_sync_proof: $level reading $database"
+puts "sync_proof: $level reading $database"
 read_db $database
 set block [ord::get_db_block]
 
-# Find both stages by name
+# Find the epoch synchronizer's stages and every first stage by name
+# The pattern is the one in the slices' shift constraints.
 set stage1 {}
 set stage2 {}
+set first_stages {}
+set synchronizers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_slice\.u_capture\.u_epoch_sync\.stage([12])\[([0-9]+)\]_reg$} [plain_name $inst] -> stage index]} {
+  set name [plain_name $inst]
+  if {[regexp {^u_slice\.u_capture\.u_epoch_sync\.stage([12])\[([0-9]+)\]_reg$} $name -> stage index]} {
     dict set stage$stage $index $inst
+  }
+  if {[string match *_sync.stage1*_reg $name]} {
+    dict set first_stages $name $inst
+    regexp {^(.*_sync)\.stage1} $name -> synchronizer
+    dict incr synchronizers $synchronizer
   }
 }
 set epoch_ports {}
@@ -134,9 +152,16 @@ foreach bterm [$block getBTerms] {
     dict set epoch_ports $index $bterm
   }
 }
-puts "epoch_sync_proof: $level [dict size $stage1] stage1 flops, [dict size $stage2] stage2 flops, [dict size $epoch_ports] epoch ports"
+puts "sync_proof: $level [dict size $stage1] epoch stage1 flops, [dict size $stage2] epoch stage2 flops, [dict size $epoch_ports] epoch ports"
+puts "sync_proof: $level [dict size $first_stages] first stages in [dict size $synchronizers] synchronizers"
+dict for {synchronizer count} $synchronizers {
+  puts "sync_proof: $level   $synchronizer: $count"
+}
 if {[dict size $stage1] == 0} {
   stop 2 "$level FAIL, cannot run: no stage1 flop of u_slice.u_capture.u_epoch_sync"
+}
+if {[dict size $synchronizers] < 2} {
+  stop 2 "$level FAIL, cannot run: no crossing synchronizer besides the epoch's"
 }
 
 # Write a bad copy for the self-test
@@ -147,8 +172,8 @@ if {$fault ne ""} {
     return [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   }
   proc tied_low_net {} {
-    set tie [add_cell TIELOx1_ASAP7_75t_L epoch_proof_tie_low]
-    set net [odb::dbNet_create [ord::get_db_block] epoch_proof_tied_low]
+    set tie [add_cell TIELOx1_ASAP7_75t_L sync_proof_tie_low]
+    set net [odb::dbNet_create [ord::get_db_block] sync_proof_tied_low]
     [$tie findITerm L] connect $net
     return $net
   }
@@ -157,19 +182,19 @@ if {$fault ne ""} {
   }
   switch -- $fault {
     epoch-load {
-      set flop [add_cell DFFHQNx1_ASAP7_75t_L epoch_proof_port_flop]
+      set flop [add_cell DFFHQNx1_ASAP7_75t_L sync_proof_port_flop]
       [$flop findITerm D] connect [[dict get $epoch_ports 3] getNet]
     }
     nonscan-load {
-      set flop [add_cell DFFHQNx1_ASAP7_75t_L epoch_proof_extra_flop]
+      set flop [add_cell DFFHQNx1_ASAP7_75t_L sync_proof_extra_flop]
       [$flop findITerm D] connect [output_net $stage1 0]
-      set flop_net [odb::dbNet_create $block epoch_proof_extra_net]
+      set flop_net [odb::dbNet_create $block sync_proof_extra_net]
       [$flop findITerm QN] connect $flop_net
-      set clocked [add_cell DFFHQNx1_ASAP7_75t_L epoch_proof_clocked_flop]
+      set clocked [add_cell DFFHQNx1_ASAP7_75t_L sync_proof_clocked_flop]
       [$clocked findITerm CLK] connect $flop_net
     }
     port {
-      set port [odb::dbBTerm_create [output_net $stage1 1] epoch_proof_extra_port]
+      set port [odb::dbBTerm_create [output_net $stage1 1] sync_proof_extra_port]
       $port setIoType OUTPUT
       $port setSigType SIGNAL
     }
@@ -182,22 +207,22 @@ if {$fault ne ""} {
         }
       }
       set tie_net [tied_low_net]
-      set tied [add_cell SDFHx1_ASAP7_75t_L epoch_proof_tied_scan_flop]
+      set tied [add_cell SDFHx1_ASAP7_75t_L sync_proof_tied_scan_flop]
       [$tied findITerm D] connect [output_net $stage1 2]
       [$tied findITerm SE] connect $tie_net
-      set shifting [add_cell SDFHx1_ASAP7_75t_L epoch_proof_shifting_scan_flop]
+      set shifting [add_cell SDFHx1_ASAP7_75t_L sync_proof_shifting_scan_flop]
       [$shifting findITerm D] connect [output_net $stage1 2]
       [$shifting findITerm SE] connect $shift_net
     }
     stage2-exit {
-      set scan [add_cell SDFHx1_ASAP7_75t_L epoch_proof_si_flop]
+      set scan [add_cell SDFHx1_ASAP7_75t_L sync_proof_si_flop]
       [$scan findITerm SI] connect [output_net $stage2 4]
-      set port [odb::dbBTerm_create [output_net $stage2 5] epoch_proof_stage2_port]
+      set port [odb::dbBTerm_create [output_net $stage2 5] sync_proof_stage2_port]
       $port setIoType OUTPUT
       $port setSigType SIGNAL
     }
     reset {
-      set flop [add_cell DFFASRHQNx1_ASAP7_75t_L epoch_proof_reset_flop]
+      set flop [add_cell DFFASRHQNx1_ASAP7_75t_L sync_proof_reset_flop]
       [$flop findITerm RESETN] connect [output_net $stage2 6]
     }
     gate-enable {
@@ -209,19 +234,36 @@ if {$fault ne ""} {
         }
       }
       set tie_net [tied_low_net]
-      set open [add_cell ICGx2_ASAP7_75t_L epoch_proof_open_gate]
+      set open [add_cell ICGx2_ASAP7_75t_L sync_proof_open_gate]
       [$open findITerm ENA] connect [output_net $stage2 7]
       [$open findITerm SE] connect $tie_net
-      set blocked [add_cell ICGx2_ASAP7_75t_L epoch_proof_blocked_gate]
+      set blocked [add_cell ICGx2_ASAP7_75t_L sync_proof_blocked_gate]
       [$blocked findITerm ENA] connect [output_net $stage2 7]
       [$blocked findITerm SE] connect $test_net
+    }
+    crossing-exit {
+      # A crossing synchronizer's first stage reaches an output port and
+      # the clock pin of a new flop.
+      set inst [dict get $first_stages u_slice.u_feed.u_overflow_sync.stage1_reg]
+      set net [[$inst findITerm QN] getNet]
+      set port [odb::dbBTerm_create $net sync_proof_crossing_port]
+      $port setIoType OUTPUT
+      $port setSigType SIGNAL
+      set clocked [add_cell DFFHQNx1_ASAP7_75t_L sync_proof_crossing_clocked_flop]
+      [$clocked findITerm CLK] connect $net
+    }
+    scan-stage {
+      # A new first stage is a scan flop that samples a crossing.
+      set inst [dict get $first_stages u_slice.u_feed.u_toggle_sync.stage1_reg]
+      set scan [add_cell SDFHx1_ASAP7_75t_L u_slice.sync_proof_scan_sync.stage1_reg]
+      [$scan findITerm D] connect [[$inst findITerm D] getNet]
     }
     default {
       stop 2 "$level FAIL, cannot run: unknown fault $fault"
     }
   }
-  write_db $::env(EPOCH_PROOF_FAULT_DB)
-  stop 0 "$level fault $fault written to $::env(EPOCH_PROOF_FAULT_DB)"
+  write_db $::env(SYNC_PROOF_FAULT_DB)
+  stop 0 "$level fault $fault written to $::env(SYNC_PROOF_FAULT_DB)"
 }
 
 # Hold the test controls
@@ -232,7 +274,7 @@ foreach port {scan_en test_mode} {
 }
 set_case_analysis $scan_enable [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
-puts "epoch_sync_proof: $level scan_en held at $scan_enable, test_mode at 1"
+puts "sync_proof: $level scan_en held at $scan_enable, test_mode at 1"
 
 # Check that each epoch port reaches only its own first stage
 set violations 0
@@ -268,9 +310,8 @@ set roles {}
 set crossed_flops {}
 set crossed_cells {}
 set accepted [dict create scan_data {} gate_enable {}]
-foreach index [lsort -integer [dict keys $stage1]] {
-  set inst [dict get $stage1 $index]
-  set name [plain_name $inst]
+foreach name [lsort [dict keys $first_stages]] {
+  set inst [dict get $first_stages $name]
   set master [[$inst getMaster] getName]
   if {![string match DFF* $master] || [$inst findITerm SE] ne "NULL" || [$inst findITerm SI] ne "NULL"} {
     violation "$name is $master, not a non-scan flop"
@@ -358,7 +399,7 @@ foreach index [lsort -integer [dict keys $stage1]] {
           violation "$name reaches clock gate enable $end, whose SE is $value in shift$via"
           continue
         }
-        puts "epoch_sync_proof: $level blocked: $name reaches clock gate enable $end, whose SE is 1 in shift$via"
+        puts "sync_proof: $level blocked: $name reaches clock gate enable $end, whose SE is 1 in shift$via"
         incr ends
         dict set accepted gate_enable $end 1
         continue
@@ -391,11 +432,11 @@ foreach index [lsort -integer [dict keys $stage1]] {
   if {$loads == 0} {
     violation "$name drives no load"
   }
-  puts "epoch_sync_proof: $level stage1\[$index\] crosses $flops non-scan flops and $cells combinational cells, $ends end pins accepted"
+  puts "sync_proof: $level $name crosses $flops non-scan flops and $cells combinational cells, $ends end pins accepted"
 }
 
 set verdict [expr {$violations == 0 ? "PASS" : "FAIL"}]
-puts "epoch_sync_proof: $level stage1 flops [dict size $stage1], non-scan flops crossed [dict size $crossed_flops],\
+puts "sync_proof: $level first stages [dict size $first_stages], non-scan flops crossed [dict size $crossed_flops],\
   combinational cells crossed [dict size $crossed_cells], scan flop D pins accepted [dict size [dict get $accepted scan_data]],\
   clock gate enables accepted [dict size [dict get $accepted gate_enable]], epoch port loads $port_loads, violations $violations, $verdict"
 exit [expr {$violations == 0 ? 0 : 1}]

@@ -151,7 +151,7 @@ the floorplan and scan checks with their self-tests, and
 | `make top-ir` | the top's static IR on the floorplan, and the feed points for sign-off |
 | `make bench-slice` | the slice bench |
 | `make bench-probes`, `make bench-probes-selftest` | the top bench with the interface probes, and each probe on its planted fault |
-| `make epoch-sync-proof` | the netlist trace behind the shift-mode exception on the slices' epoch pins |
+| `make sync-proof`, `make sync-proof-selftest` | the netlist trace behind the shift-mode hold exceptions on the slices' synchronizers and epoch pins, and its planted faults |
 | `make handoff` | every level's hand-off views under `build/handoff/`, read back by `scripts/check_views.py` |
 | `make clock-table-doc` | doc/clock_table.rst from the routed databases |
 | `make checks` | the four-state simulation, gated-flop share and SLVT share |
