@@ -60,9 +60,13 @@ set_max_delay 600 -ignore_clock_latency -to [get_pins {u_slice*/epoch[*]}]
 set_false_path -hold -to [get_pins {u_slice*/epoch[*]}]
 
 # Synchronizers inside the slices
-# The slices' shift constraints give every first synchronizer stage no hold
-# check, for the same reason: the stages are on no chain and no shifted value
-# depends on them. Here scan_clk reaches a slice's ev_clk pin and its
-# prof_clk pin through different trees, so the crossings inside a slice are
-# the ones that this skew reaches. This view sees a slice only at its pins,
-# and flat timing sets the slices' exception again on the flat netlist.
+# In this mode scan_clk reaches a slice's ev_clk pin and its prof_clk pin
+# through different trees of the top, up to about 90 ps apart at FF, while
+# the slice's own shift constraints put one clock on both pins. The
+# crossings between the two pins end at the first stages of the slice's
+# synchronizers, which need no hold check here: they are on no chain, and
+# what they capture reaches only D pins of scan flops, which scan_en held
+# high deselects, so no shifted value depends on them (make sync-proof
+# traces this on the slices' netlists). This view sees a slice only at its
+# pins, so flat timing sets the exception on those first stages. The slices
+# keep the check in their own shift constraints, which is stricter.

@@ -67,15 +67,3 @@ set_input_delay 0 -clock scan_clk [get_ports {epoch[*]}]
 set_max_delay 200 -ignore_clock_latency -from [get_ports {epoch[*]}]
 set_false_path -hold -from [get_ports {epoch[*]}]
 
-
-# Synchronizers
-# Every first synchronizer stage takes a Gray bus, a toggle, a handshake or
-# a flag from the other functional clock. In this mode both clock pins
-# carry scan_clk, but the top's trees bring it to them at different times,
-# which these constraints, with one clock on both pins, cannot see. The
-# synchronizer flops are on no chain, and what they capture reaches only D
-# pins of scan flops, which scan_en held high deselects. No shifted value
-# depends on them (make sync-proof traces this on the netlist), so, as
-# across the asynchronous clocks of the functional mode, their first stages
-# get no hold check. Setup keeps the period.
-set_false_path -hold -to [get_pins -hierarchical {*_sync.stage1*_reg/D}]

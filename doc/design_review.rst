@@ -281,9 +281,11 @@ test=NAME is the top-level testbench run with ``+test=NAME``.
        cut the miss to 6.8 ps but pushed the prof_clk skew past its limit,
        and the opposite crossings had no slack to give.
      - medium
-     - The slices' shift constraints give every first synchronizer stage no
-       hold check, as across the asynchronous clocks of the functional
-       mode. The stages are on no chain, and a netlist trace shows that
-       nothing that shifts out depends on them. Flat timing sets the same
-       exception on the flat netlist.
+     - In the mode shift, flat timing gives every first synchronizer stage
+       of the slices no hold check, with the reason in the top's shift
+       constraints. The stages are on no chain, and a netlist trace shows
+       that nothing that shifts out depends on them. The slices' own shift
+       constraints keep the check, which is stricter: with the exception
+       there too, the slices' shift repair changed and their event inputs
+       missed setup at SS by 0.3 and 2.6 ps.
      - make sync-proof and its self-test, make flat-timing

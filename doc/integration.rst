@@ -305,6 +305,18 @@ The ``prof_clk`` figures include the SRAM clock pins and are estimates.
 ``scan_clk`` reaches every tree through a clock mux, and its skew only has
 to meet hold on each chain, which the mode shift times.
 
+The mode shift checks no hold at a synchronizer's first stage. Both clock
+pins of a slice carry ``scan_clk`` then, and the top's trees bring it to
+them up to about 90 ps apart at FF, while the slice's own shift constraints
+put one clock on both pins. The first stages (43 in each slice, in eight
+synchronizers) are on no chain, and what they capture reaches only D pins
+of scan flops, which ``scan_en`` at 1 deselects, so no shifted value depends
+on them. ``make sync-proof`` traces this on each slice's netlist. The
+top's flat timing sets the exception on the flat netlist, with its reason in
+the top's shift constraints; the slices' own shift constraints keep the
+check, which they meet with both pins on one clock. Keep the exception in a
+chip-level flat run of the mode shift.
+
 The timing views carry the latency to the block's own registers, so a chip
 timer that reads them allows for it by itself. Note that the top's view has
 no register of its own on ``ev_clk{q}``, because every one sits inside a

@@ -90,11 +90,14 @@ if {$mode eq "shift"} {
   set_false_path -hold -through [get_pins {u_slice*/epoch[*]}]
 }
 
-# Set the slices' synchronizer exception again in the mode shift
-# The slices' shift constraints give every first synchronizer stage no hold
-# check, since the stages are on no chain and no shifted value depends on
-# them (make sync-proof). The count is printed so that a pattern that
-# matches nothing is seen.
+# Synchronizers inside the slices, in the mode shift
+# scan_clk reaches a slice's two clock pins through different trees of the
+# top, so the crossings between them see skew that the slices' own shift
+# constraints, with one clock on both pins, do not. Their first stages get
+# no hold check here, since they are on no chain and no shifted value
+# depends on them (make sync-proof; the top's shift constraints give the
+# reason too). The count is printed so that a pattern that matches nothing
+# is seen.
 if {$mode eq "shift"} {
   set synchronizers [get_pins u_slice*/*_sync.stage1*_reg/D]
   if {[llength $synchronizers] == 0} {

@@ -1,13 +1,14 @@
 # Synchronizer proof for scan shift
 #
-# The slices' shift constraints give every first synchronizer stage no hold
-# check, and the top's give the epoch pins none. This trace proves on the
-# netlist what those exceptions rest on: each epoch pin reaches only its own
-# first stage, every first stage is a non-scan flop, and what any first
-# stage captures reaches, through logic and non-scan flops, only the D pins
-# of scan flops whose SE is 1 and the enables of clock gates whose SE is 1
-# with scan_en and test_mode held high. No port, chain input, clock, reset
-# or macro pin reads it.
+# In the mode shift, flat timing gives the first stage of every synchronizer
+# in the slices no hold check, and the top's constraints give the slices'
+# epoch pins none. This trace proves on the netlist what those exceptions
+# rest on: each epoch pin reaches only its own first stage, every first
+# stage is a non-scan flop, and what any first stage captures reaches,
+# through logic and non-scan flops, only the D pins of scan flops whose SE
+# is 1 and the enables of clock gates whose SE is 1 with scan_en and
+# test_mode held high. No port, chain input, clock, reset or macro pin
+# reads it.
 
 proc stop {status message} {
   puts "sync_proof: $message"
