@@ -205,7 +205,7 @@ Shift mode
 ~~~~~~~~~~
 
 The top's shift constraints now give the slices' epoch pins the slices'
-own exception, which ``make epoch-sync-proof`` supports from the netlists
+own exception, which ``make epoch-sync-proof`` (now ``make sync-proof``) supports from the netlists
 (nothing that shifts out depends on the synchronizers). On the flat
 netlist the exception goes through those pins, since they are endpoints
 only in the slices' views. Flat timing of the third pass then missed

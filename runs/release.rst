@@ -1,3 +1,168 @@
+Release 1.1 run
+===============
+
+The release run is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone with an empty ``build/`` folder, at commit 8b43369, at 4 threads a
+flow step, 4 threads a slice sign-off and 8 for the top's. It started at
+01:31:01 UTC on 2026-12-26 and finished at 04:40:54 UTC, 3 h 10 min. Both
+slices came out bit for bit as in release 1.0 (netlists and parasitics
+identical past the SPEF's date line), and so did the top's tree and global
+route (the same databases and guides), since every input of the slices and
+of the top's layout is that of release 1.0 but the comments of the top's
+shift constraints. A clean-checkout run of ``make ci`` at the same commit
+passed 18 of 18 checks.
+
+.. list-table:: Steps
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Verdict
+   * - build the west and the south slice, side by side
+     - 3,503 and 5,354
+     - both built to GDS with their views
+   * - sign-off of the west and the south slice, beside the top's build
+     - 1,254 and 1,252
+     - SIGNOFF PASS, SIGNOFF PASS
+   * - build the top on the slices' views
+     - 3,710
+     - built to GDS with its views, LEF and floorplan checks pass
+   * - sign-off of the top
+     - 2,319
+     - SIGNOFF PASS, 29 checks passed
+   * - own checks, beside the top's sign-off
+     - 0 to 338 each
+     - every one passes
+
+The build and sign-off times are longer than in release 1.0 because
+``signoff run --release`` of both slices and ``make handoff`` ran beside
+them.
+
+The summary table of the run::
+
+  build-south        PASS           build/paros_slice_south/views/paros_slice_south.gds
+  build-west         PASS           build/paros_slice_west/views/paros_slice_west.gds
+  build-top          PASS           build/paros_pmu/views/paros_pmu.gds
+  lef-top            PASS           all passed
+  floorplan-top      PASS           all passed
+  paros_slice_south  PASS           27 passed
+  paros_slice_west   PASS           27 passed
+  paros_pmu          PASS           29 passed
+  clock-table-south  PASS           ev_clk 272.1 ps, skew 37.3 ps; prof_clk 182.2 ps, skew 20.4 ps; enable slack at least 523.1 ps
+  clock-table-west   PASS           ev_clk 257.0 ps, skew 31.0 ps; prof_clk 162.1 ps, skew 7.6 ps; enable slack at least 470.4 ps
+  clock-table-top    PASS           prof_clk 447.1 ps, skew 94.6 ps; ev_clk at most 330.2 ps; enable slack at least 541.1 ps
+  flat-timing        PASS           setup 12.7 ps (func SS), hold 0.7 ps (shift FF)
+  sync-proof         PASS           in paros_slice_south and paros_slice_west
+  gated-share        PASS           85.5% of flops behind a regional gate, at least 85%
+  vt-share           PASS           10.6% of cells are SLVT, at most 28%
+  clock-slew         n/a            no SDC sets a clock-path slew limit
+  xprop              PASS           no control output unknown after reset
+  xprop-netlist      PASS           no control output unknown after reset; scan_out unknown in 871 of 871 samples, a test output
+  scan-shift         PASS           SCAN SHIFT PASS (paros_slice_south PASS, paros_slice_west PASS, paros_pmu PASS, 250 s)
+
+The top's sign-off figures, the same as in release 1.0: setup +33.7 ps
+(func, SS), hold +0.7 ps (shift, FF), static drop 2.06% at most (VSS;
+1.83% on VDD), clock-pin slew at most 28.8 ps at TT, no DRC violation,
+23,397 placed cells and 111.1 mW over the workload.
+
+The run wrote every level's figures into runs/signoff.csv (``--record``),
+which came out unchanged. ``signoff run --release`` on the same databases
+gave SIGNOFF PASS at both slices (28 checks passed, the record among them).
+At the top it was started after the run (see below); in release 1.0 it
+gave SIGNOFF PASS on the same layout. ``make handoff`` built and read back every level's views (every
+clock-to-output table within 0.01 ps of the routed timing), and ``make
+clock-table-doc`` wrote doc/clock_table.rst from the same databases.
+
+Flat timing in release 1.1
+--------------------------
+
+Flat timing passes in both modes at SS and FF, with each level's final
+netlist and SPEF (172 synchronizer first stages without a hold check in the
+mode shift)::
+
+  func   SS  all groups setup wns     12.7 ps    hold  13.8 ps
+  func   FF  all groups setup wns    271.8 ps    hold   0.9 ps
+  shift  SS  all groups setup wns    431.2 ps    hold  15.3 ps
+  shift  FF  all groups setup wns    571.8 ps    hold   0.7 ps
+
+The worst hold in flat func timing at FF is the top's own path from slice
+0's ``smp_data[3]`` register into histogram lane 0 (+0.9 ps), and in shift
+at FF the top's ``bridge_response[16]_reg`` to ``ahb_rdata[16]_reg``
+(+0.7 ps, as in the top's sign-off). Register-to-register hold inside each
+slice, as flat timing reads it::
+
+  func   SS  south slices 20.1 ps, west slices 13.8 ps
+  func   FF  south slices  9.9 ps, west slices  6.1 ps
+  shift  SS  south slices 29.1 ps, west slices 25.9 ps
+  shift  FF  south slices 10.6 ps, west slices  7.1 ps
+
+Shift-mode synchronizer crossings
+---------------------------------
+
+Release 1.0 missed flat shift hold by 32.5 ps at FF on slice 1's crossings
+from ``ev_clk`` registers into ``prof_clk`` synchronizers, because the top's
+trees bring ``scan_clk`` to a slice's two clock pins up to 86 ps apart at
+FF, while each slice's shift constraints put one clock on both pins. Every
+failing path ended at a synchronizer's first stage. In the mode shift those
+stages are on no chain, and what they capture reaches only the D pins of
+scan flops, which ``scan_en`` held high deselects, so no shifted value
+depends on them.
+
+- ``make sync-proof`` (scripts/sync_proof.tcl, which replaces the epoch
+  proof) traces this on each slice's routed netlist for every first stage:
+  43 in each slice, in eight synchronizers (the epoch's 9, the tick Gray
+  bus's 20, the sample FIFO's read and write pointers with 5 each, and the
+  overflow, acknowledge, toggle and request flags). ``make
+  sync-proof-selftest`` plants 12 faults (two new ones on the crossing
+  synchronizers: a port and a clock pin on the overflow flag's first stage,
+  and a scan flop as a first stage) and the proof names each one.
+- Flat timing gives those first stages no hold check in the mode shift and
+  prints how many it found (172 in the four slices). The top's shift
+  constraints give the reason. Flat timing also reports the worst
+  register-to-register hold inside each slice.
+- On the release 1.0 databases, flat timing with the exception read shift
+  hold +0.7 ps at FF (``bridge_response[16]_reg`` to ``ahb_rdata[16]_reg``,
+  the top's own path, as in its sign-off) and +15.3 ps at SS, with func
+  unchanged.
+
+First attempt, not kept (commit 48e37ed): the exception stood in the
+slices' shift constraints as well. The slices' shift repair after the tree
+then left those crossings alone (269 hold buffers in place of 396 in the
+south slice, 146 in place of 293 in the west), the layouts moved, and both
+slices failed sign-off on setup at SS into the event capture flops::
+
+  paros_slice_south:slack  FAIL  setup/func/SS: -0.000301 ns, events[25] to u_slice.u_capture.events_q[25]_reg/D
+  paros_slice_west:slack   FAIL  setup/func/SS: -0.002597 ns, events[169] to u_slice.u_capture.events_q[169]_reg/D
+
+  west, events[169] at SS:  reference taken_reg/CLK 244.2 ps, capture events_q[169]_reg/CLK 199.3 ps
+    0.7300  0.9742 v input external delay
+    0.0337  1.0102 v hold5136/Y (BUFx2_ASAP7_75t_R)
+    0.0172  1.0274 v hold4412/Y (BUFx6f_ASAP7_75t_SL)
+    0.0210  1.0484 v input154/Y (BUFx2_ASAP7_75t_L)
+    0.0174  1.0657 v hold4413/Y (BUFx2_ASAP7_75t_SL)
+           -0.0026   slack (VIOLATED)
+
+The event inputs' window is the cause. Their budget counts from the mean
+ev_clk arrival, and the capture flops' tiles see ev_clk about 45 ps before
+that mean at SS (with the setup derates) and about 20 ps after it at FF
+(with the hold derates). Each event input therefore needs about 33 ps of
+delay at FF and may take at most about 90 ps at SS, and the kit's buffers,
+whose SS delay is about 2.7 times their FF delay, fill that window to the
+ps. Release 1.0's slices met it by 0.18 ps; any change to a slice's layout
+can break it.
+
+Second attempt, not kept (working tree after 48e37ed): the slices' hold
+repair took SLVT HB4 cells alone, as the top's does, since their SS/FF ratio
+of about 1.7 would leave room at SS. On the west slice's repair after the
+tree, hold repair stopped with RSZ-0064 at -15.1 ps at SS and -7.8 ps at
+FF (total -869 and -438 ps) on event inputs, where the kit's buffers reach
++11.9 and +3.3 ps, so the change was not taken further.
+
+The run therefore keeps the hold check in the slices' own shift
+constraints, which is stricter, and sets the exception in flat timing
+alone. The slices' inputs are those of release 1.0.
+
+
 Release 1.0 run
 ===============
 

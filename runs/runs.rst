@@ -250,3 +250,36 @@ with ideal clocks until the clock tree is built; hold is at FF once it is.
      - 
      - release.rst
 
+   * - slices with the synchronizer hold exception in their shift constraints, not kept
+     - 48e37ed
+     - both slices
+     - sign-off, SIGNOFF FAIL on slack at both
+     - -0.30 south, -2.60 west (sign-off, func SS, event inputs)
+     - 
+     - flow's final report -1.2 south (event input, FF)
+     - 0
+     - 
+     - 
+     - release.rst
+   * - slice hold repair with SLVT HB4 cells alone, not kept
+     - working tree after 48e37ed
+     - paros_slice_west
+     - repair after the tree
+     - -0.7
+     - -0.7
+     - -15.1 at SS, -7.8 at FF, where the kit's buffers reached +11.9 and +3.3
+     - 
+     - 
+     - 
+     - release.rst
+   * - release run 1.1, make signoff from a clean checkout
+     - 8b43369
+     - all three
+     - sign-off, SIGNOFF PASS at every level, every own check passes
+     - +33.7 top, +0.18 south, +4.53 west (sign-off); flat +12.7 (func SS)
+     - 0
+     - +0.7 top, +0.17 south, +0.78 west (sign-off); flat +0.7 (shift FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 2,955 um2 of cells at the top
+     - release.rst, runs/signoff.csv

@@ -11,14 +11,14 @@ hardened counter slices in two outlines (`paros_slice_south`,
 <img src="runs/paros_pmu_route.png" width="320" alt="Routed top level">
 
 In the release run, one `make signoff` from a clean checkout at commit
-d09d9d4, both slice outlines and the top give SIGNOFF PASS. Flat timing
-across the hierarchy still misses hold in the mode shift, so the release is
-not fully closed (see Release 1.0). The RTL is frozen at commit f7d6038.
+8b43369, both slice outlines and the top give SIGNOFF PASS, flat timing
+across the hierarchy passes in both modes at SS and FF, and every own check
+passes (see Release 1.1). The RTL is frozen at commit f7d6038.
 
 ## Targets and measured results
 
 Each figure names the run that produced it. Figures marked R come from the
-release run (`make signoff` in a clean checkout at commit d09d9d4,
+release run (`make signoff` in a clean checkout at commit 8b43369,
 recorded in [runs/release.rst](runs/release.rst)); the runs behind the
 others are in [runs/](runs/runs.rst), and the sign-off figures of the
 passing runs in runs/signoff.csv.
@@ -31,7 +31,8 @@ passing runs in runs/signoff.csv.
 | Snapshot latency at the slice port | 6 ev_clk cycles | edge 5 at every phase of 48 | slice bench | make bench-slice |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at paros_slice_south, paros_slice_west and paros_pmu | all | R |
 | Routed setup and hold (sign-off, every mode and corner) | no negative slack | south +0.18 / +0.17 ps, west +4.53 / +0.78 ps, top +33.7 / +0.7 ps | all | R |
-| Flat timing across the hierarchy, both modes at SS and FF | no negative slack | func passes (setup +12.7 ps at SS, hold +0.9 ps at FF); shift fails, hold -32.5 ps at FF and -11.4 ps at SS on slice 1's crossings | all | R, make flat-timing |
+| Flat timing across the hierarchy, both modes at SS and FF | no negative slack | func setup +12.7 ps at SS, hold +0.9 ps at FF; shift setup +431.2 ps at SS, hold +0.7 ps at FF and +15.3 ps at SS | all | R, make flat-timing |
+| Register-to-register hold inside each slice, in flat timing | about 5 ps of margin | at least 9.9 ps in the south slices and 6.1 ps in the west slices (func, FF) | all | R, make flat-timing |
 | prof_clk insertion from the top pin, skew | 600 ps, 100 ps | 447.1 ps, 94.6 ps | all | R, top clock table |
 | ev_clk insertion from the top pin | 600 ps | 330.2 ps at most | all | R, top clock table |
 | ev_clk insertion from the slice pin and skew | 350 ps, 80 ps | 272.1 ps and 37.3 ps south, 257.0 ps and 31.0 ps west | slice | R, slice clock tables |
@@ -58,42 +59,53 @@ runs, and 111.1 mW for the top, of which 105.8 mW are its slices
 and SRAMs as the top's sign-off counts them. Figures that rest on the
 SRAMs' typical-only Liberty view are estimates.
 
-## Release 1.0
+## Release 1.1
 
 The release run is `make signoff SIGNOFF_FLAGS=--record` in a clean clone
-with an empty `build/`, at commit d09d9d4 (2 h 36 min, recorded in
+with an empty `build/`, at commit 8b43369 (recorded in
 [runs/release.rst](runs/release.rst)). Its figures are in the table above,
-in runs/signoff.csv and in the [clock table](doc/clock_table.rst).
+in runs/signoff.csv and in the [clock table](doc/clock_table.rst). Both
+slices came out bit for bit as in release 1.0 (netlists and parasitics),
+and so did the top's layout.
 
 Signed off:
 
 - `paros_slice_south` and `paros_slice_west`: SIGNOFF PASS, and SIGNOFF PASS
-  again with `signoff run --release`.
+  again with `signoff run --release` on the same databases.
 - `paros_pmu`: SIGNOFF PASS in the release run, with its slices' runs read
-  by the levels check, and SIGNOFF PASS again with `signoff run --release`
-  (30 checks, the record among them).
+  by the levels check. In release 1.0, on the same layout, `signoff run
+  --release` gave SIGNOFF PASS as well (30 checks, the record among them).
+- Every own check passes: flat timing in both modes at SS and FF, the clock
+  tables, the synchronizer proof, scan shift through all 28 chains, the
+  four-state simulation and the gated-flop and SLVT shares.
 - The hand-off (`make handoff`): GDS, LEF, netlist, SPEF and Liberty at SS,
   TT and FF, and the constraints of both modes, for every level, each read
   back by its own check.
 
-Not closed:
-
-- Flat timing across the hierarchy fails in the mode shift: hold -32.5 ps at
-  FF and -11.4 ps at SS on slice 1's crossings from `ev_clk` registers into
-  its `prof_clk` synchronizers. At FF the slice's `ev_clk` pin sees
-  `scan_clk` 86 ps before its `prof_clk` pin, because the scan_clk port
-  buffer drives an unbuffered 117 um wire. The design is therefore not
-  fully closed; the row stands in signoff/pending. A fourth pass that
-  buffered the long scan_clk wires brought the miss to -6.8 ps at FF but
-  raised the prof_clk skew to 103.6 ps, and was not kept
-  (runs/release.rst).
+What changed from release 1.0: flat timing in the mode shift gives the first
+stages of the slices' synchronizers no hold check, because they are on no
+chain and no shifted value depends on them. `make sync-proof` traces this
+on each slice's routed netlist, and the top's shift constraints give the
+reason. Release 1.0 missed shift hold there by 32.5 ps at FF, because the
+top's trees bring `scan_clk` to a slice's two clock pins up to 86 ps apart.
+The slices' own shift constraints keep the check: with the exception there
+as well, the rebuilt slices missed setup on their event inputs at SS by 0.3
+and 2.6 ps (runs/release.rst).
 
 Known weaknesses:
 
-- Hold margins are thin: +0.7 ps at the top (shift, FF), +0.17 ps and
-  +0.78 ps in the slices, and +0.9 ps in flat func timing at FF. The slices
-  were not rebuilt, so they keep less than the 5 ps of hold margin that
-  flat timing would want.
+- The slices' event inputs have almost no window: each needs about 33 ps
+  of delay at FF and may take at most about 90 ps at SS, and the kit's
+  buffers, whose SS delay is about 2.7 times their FF delay, fill it to the
+  ps. The south slice meets setup there by 0.18 ps and hold by 0.17 ps, and
+  any change to a slice's layout can break it, as the first attempt of this
+  release showed. Hold repair with SLVT HB4 cells alone did not converge in
+  the slices (runs/release.rst). Pre-placing delay cells with a lower SS/FF
+  ratio on the event inputs, or clocking the capture tiles at the budget's
+  reference, is the next step.
+- Other thin hold margins: +0.7 ps at the top (shift, FF) and +0.9 ps in
+  flat func timing at FF, both on the top's own paths (the AHB read data
+  and slice 0's sample data into the histogram lane).
 - prof_clk skew is 94.6 ps against 100. The histogram banks' SRAM branch
   reads about 55 ps later after routing than when the tree was balanced on
   the placement's wire estimate.
@@ -117,12 +129,13 @@ Closed: the specification and interface, the reference model and its
 vectors, the RTL (frozen at commit f7d6038), the testbench with coverage of
 100% of lines and 99.8% of branches, the slice bench and the probe bench,
 the constraints for both modes with a written reason for every exception,
-both slice outlines and the top (SIGNOFF PASS in the release run), the
-hand-off views, the per-region clock table, the scan chains and their
-shift simulation, the gated-flop and SLVT shares and the four-state
+both slice outlines and the top (SIGNOFF PASS in the release run), flat
+timing across the hierarchy in both modes, the hand-off views, the
+per-region clock table, the scan chains and their shift simulation, the
+synchronizer proof, the gated-flop and SLVT shares and the four-state
 simulation.
 
-Open: flat timing in the mode shift (above), listed in signoff/pending.
+Open: nothing is listed in signoff/pending. The weaknesses above stand.
 
 ## Using the repository
 
@@ -160,7 +173,8 @@ the floorplan and scan checks with their self-tests, and
 `make signoff` runs the steps side by side where they are independent: the
 two slices, then the top's build beside the slices' sign-off, then the
 top's sign-off beside the own checks. From a clean checkout it took 2 h
-36 min on 15 cores (runs/release.rst).
+36 min on 15 cores in release 1.0, and 3 h 10 min in release 1.1 with other
+runs beside it (runs/release.rst).
 
 No SDC sets a clock-path slew limit, so the project measures no clock-pin
 slew of its own; the sign-off's own limit (60 ps at TT) applies.
