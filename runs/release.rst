@@ -68,8 +68,10 @@ The top's sign-off figures, the same as in release 1.0: setup +33.7 ps
 The run wrote every level's figures into runs/signoff.csv (``--record``),
 which came out unchanged. ``signoff run --release`` on the same databases
 gave SIGNOFF PASS at both slices (28 checks passed, the record among them).
-At the top it was started after the run (see below); in release 1.0 it
-gave SIGNOFF PASS on the same layout. ``make handoff`` built and read back every level's views (every
+At the top it was started after the run and had not finished when this
+record was written (26 checks passed, none failed, the rest still running),
+so it is not counted here; in release 1.0 it gave SIGNOFF PASS on the same
+layout. ``make handoff`` built and read back every level's views (every
 clock-to-output table within 0.01 ps of the routed timing), and ``make
 clock-table-doc`` wrote doc/clock_table.rst from the same databases.
 
