@@ -431,8 +431,8 @@ two high halves differ.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5041_0100 + C
-     - Identification; bits 7:0 give C
+     - 0x5041_0200 + C
+     - Identification: 7:0 C, 15:8 revision, 31:16 0x5041
    * - 0x004
      - ``CTRL``
      - RW
@@ -468,7 +468,7 @@ two high halves differ.
      - RW1C
      - 0
      - 3:0 slice overflow (level, read-only), 4 interval skipped, 5 trace
-       snapshot lost
+       snapshot lost, 6 snapshot completed
    * - 0x020
      - ``IRQ_ENABLE``
      - RW
@@ -499,6 +499,49 @@ two high halves differ.
      - Slot k: 8:0 epoch, 15:12 missing mask, 31 valid
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered.
+
+The revision in ``ID`` bits 15:8 tells software which registers exist. It
+reads 0x01 in release 1.1 and 0x02 from release 1.2, which adds
+``IRQ_STATUS`` bit 6 and ``IRQ_ENABLE`` bit 6. In release 1.1 both bits read
+0 and ignore writes.
+
+Bits 4 to 6 of ``IRQ_STATUS`` are sticky. Each is set on its event and
+cleared by a write with a 1 in its position; a write with a 0 leaves it
+alone. Bit 6 is set by the prof_clk edge that ends a drain, the same edge
+that writes the snapshot's ``SNAP_STATUS`` entry and increments
+``SNAP_COUNT``, whether or not a slice was marked missing in it. A read of
+``IRQ_STATUS`` and a read of ``SNAP_COUNT`` therefore never disagree about
+a completed snapshot. If a clearing write and an event meet on the same
+edge, the bit stays set, so no event is lost. A drain that ends while bit 6
+is already set leaves it set, and ``SNAP_COUNT`` tells how many snapshots
+completed.
+
+``irq`` is registered one prof_clk cycle behind ``IRQ_STATUS``. After the
+edge that sets an enabled bit, ``irq`` rises on the next prof_clk edge. It
+falls on the edge after the one that clears the bit or its enable, when no
+other enabled bit is set.
+
+.. list-table:: Interrupt bits in each reset
+   :header-rows: 1
+
+   * - Reset
+     - ``IRQ_STATUS`` bits 4 to 6 and ``IRQ_ENABLE``
+     - ``irq``
+   * - ``prof_rst_n``
+     - Cleared
+     - 0
+   * - ``ev_rst{q}_n``
+     - Kept
+     - Follows the bits, with bit q of ``IRQ_STATUS`` at 0 while slice q is
+       in reset
+   * - ``ahb_resetn``
+     - Kept
+     - Follows the bits
+
+A drain that has started when ``ev_rst{q}_n`` is asserted still completes,
+with slice q marked missing, and so still sets bit 6. After ``prof_rst_n``
+the first access, like every access, is answered once the release has
+reached hclk; it reads ``IRQ_STATUS`` and ``IRQ_ENABLE`` as 0.
 
 .. list-table:: Slice registers (word address within the slice's window)
    :header-rows: 1
