@@ -2631,6 +2631,62 @@ module paros_tb;
     end
   endtask
 
+  // Count prof_clk edges from the release of prof_rst_n, which clears the tick counter
+  longint prof_release_cycle = 0;
+
+  always @(posedge prof_rst_n) prof_release_cycle = prof_cycle;
+
+  // Issue and return across tick 2^19, where bit 19 of the tick first rises
+  localparam int CROSSING_PAIRS = 16;
+  localparam int CROSSING_SPACING = 30;
+  localparam int CROSSING_LATENCY = 70;
+
+  task automatic corner_tick_crossing();
+    longint start_cycle = prof_release_cycle + (longint'(1) << 19) - 300;
+    int length = (CROSSING_PAIRS - 1) * CROSSING_SPACING + CROSSING_LATENCY + 1;
+    logic [15:0] program_words [$];
+    longint counts [BINS];
+
+    note("corners: issue and return across tick 2^19");
+    for (int q = 0; q < QUADRANTS; q++) write_reg(slice_reg(q, WORD_SAMPLER), 32'h1);
+    clear_histograms(32'h1);
+
+    // Build the pairs, one tag each
+    for (int i = 0; i < length; i++) program_words.push_back(16'h0000);
+    for (int i = 0; i < CROSSING_PAIRS; i++) begin
+      program_words[i * CROSSING_SPACING][15:8] = {1'b1, 2'b00, 5'(i)};
+      program_words[i * CROSSING_SPACING + CROSSING_LATENCY][7:0] = {1'b1, 2'b00, 5'(i)};
+    end
+
+    // Wait until the tick is 300 short of 2^19, so that the pairs in the middle of the
+    // train are issued before it and returned after it
+    if (prof_cycle > start_cycle) begin
+      fail($sformatf("corners: tick already %0d, past the start of the 2^19 crossing", prof_cycle - prof_release_cycle));
+      return;
+    end
+    note($sformatf("corners: waiting %0d prof_clk cycles for the tick to near 2^19", start_cycle - prof_cycle));
+
+    // Stop the quadrant clocks for most of the wait, which only the tick needs
+    ev_running = '0;
+    while (prof_cycle < start_cycle - 1000) #(real'(start_cycle - 1000 - prof_cycle) * prof_period);
+    ev_running = '1;
+    while (prof_cycle < start_cycle) #(real'(start_cycle - prof_cycle) * prof_period);
+    for (int q = 0; q < QUADRANTS; q++) begin
+      foreach (program_words[i]) sampler_program[q].push_back(program_words[i]);
+    end
+    wait_bursts();
+    #300;
+
+    // Expect every sample near its latency, none saturated
+    for (int q = 0; q < QUADRANTS; q++) begin
+      expect_reg(slice_reg(q, WORD_DROPS), '1, 0, $sformatf("slice %0d DROPS after the 2^19 crossing", q));
+      clear_items();
+      for (int i = 0; i < CROSSING_PAIRS; i++) add_latency_item(q, CROSSING_LATENCY, 0, 0.02, 1'b1);
+      read_bins(q, BINS - 1, counts);
+      match_histogram($sformatf("histogram %0d across tick 2^19", q), counts);
+    end
+  endtask
+
   task automatic busy_transfer();
     int waits = 0;
     while (ahb_busy) @(negedge bus_clk);
@@ -3101,6 +3157,7 @@ module paros_tb;
     corner_bank_readout();
     corner_absent_slices();
     corner_slice_timing();
+    corner_tick_crossing();
   endtask
 
   // Run epoch
@@ -3420,9 +3477,11 @@ module paros_tb;
       for (int q = 0; q < QUADRANTS; q++) ev_period[q] = scan_period;
     end
     note($sformatf("run %s, seed %0d, prof_clk %0.3f ns", test_name, seed, prof_period));
+
+    // Allow corners its wait for the tick counter to reach 2^19
     fork
       begin
-        #(WATCHDOG_NS);
+        #(WATCHDOG_NS + (test_name == "corners" ? real'(1 << 19) * prof_period : 0.0));
         abort_run("watchdog: the run did not finish");
       end
     join_none
