@@ -13,7 +13,7 @@ ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 ECO_ENV := env THREADS=$(TOP_THREADS) TOP_OUT=$(ECO_DIR) TOP_SLICE_LEFS='$(TOP_SLICE_LEFS)' \
            TOP_SLICE_LIBS='$(TOP_SLICE_LIBS)' TOP_SLICE_FAST_LIBS='$(TOP_SLICE_FAST_LIBS)' QT_QPA_PLATFORM=offscreen
-ECO_BACKEND := $(TOP_BACKEND) flow/top/corners.tcl flow/top/report.tcl flow/top/eco_route.tcl
+ECO_BACKEND := $(TOP_BACKEND) flow/top/corners.tcl flow/top/report.tcl flow/top/eco_procs.tcl
 
 .PHONY: eco-sources eco-synth eco-patch eco-place eco-repair eco-final eco-timing eco-views eco
 
@@ -32,8 +32,10 @@ eco-synth: eco-sources
 	  yosys -q -l $(ECO_DIR)/logs/1_synth.log -c flow/top/synth.tcl
 	@cat $(ECO_DIR)/reports/synth_summary.txt
 
-# Copy the changed registers' cones into the release's routed top
-eco-patch: eco-synth top-final
+# Copy the changed registers' cones into the release's routed top. Give
+# ECO_START= to take the release's top as it lies, without its stages.
+ECO_START ?= top-final
+eco-patch: eco-synth $(ECO_START)
 	@mkdir -p $(ECO_DIR)/reports
 	@cp $(TOP_DIR)/reports/outline.txt $(ECO_DIR)/reports/outline.txt
 	$(TOP_STAGE) $(ECO_DIR)/7_1_patch.odb $(ECO_DIR)/.7_1_patch.key \
@@ -45,17 +47,17 @@ eco-patch: eco-synth top-final
 # Place the patch in free sites around the locked release cells, and route it
 eco-place: eco-patch
 	$(TOP_STAGE) $(ECO_DIR)/7_2_place.odb $(ECO_DIR)/.7_2_place.key \
-	  "$(ECO_DIR)/7_1_patch.odb $(ECO_BACKEND)" -- \
-	  $(ECO_ENV) ECO_STEP=place ECO_INPUT=7_1_patch ECO_OUTPUT=7_2_place \
+	  "$(ECO_DIR)/7_1_patch.odb $(ECO_BACKEND) flow/top/eco_route.tcl" -- \
+	  $(ECO_ENV) ECO_INPUT=7_1_patch ECO_OUTPUT=7_2_place \
 	    $(TOP_OPENROAD) -log $(ECO_DIR)/logs/7_2_place.log flow/top/eco_route.tcl
 
 # Repair the patch's paths on the extracted wires, the mode func, then shift
 define eco_round
 	$(TOP_STAGE) $(ECO_DIR)/$(2).odb $(ECO_DIR)/.$(2).key \
-	  "$(ECO_DIR)/$(1).odb $(ECO_BACKEND) $(TOP_SDC)" -- \
+	  "$(ECO_DIR)/$(1).odb $(ECO_BACKEND) flow/top/eco_repair.tcl $(TOP_SDC)" -- \
 	  bash -c "for step in extract repair; do \
 	      $(ECO_ENV) ECO_STEP=\$$step ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) \
-	        $(TOP_OPENROAD) -log $(ECO_DIR)/logs/$(2)_\$$step.log flow/top/eco_route.tcl || exit 1; \
+	        $(TOP_OPENROAD) -log $(ECO_DIR)/logs/$(2)_\$$step.log flow/top/eco_repair.tcl || exit 1; \
 	    done"
 endef
 
@@ -122,3 +124,33 @@ release-rebuilt-test:
 	status=$$?; tail -n 1 $(SIGNOFF_SELFTEST_DIR)/release_bad.log; \
 	if [ $$status -eq 1 ]; then echo "release-rebuilt-test: ok, the comparison failed as it must"; \
 	else echo "release-rebuilt-test: FAIL, exit $$status where 1 was expected"; exit 1; fi
+
+# The [frozen] exceptions of the ECO's sign-off, written from the patch's
+# record, and their comparison with this build's patch
+.PHONY: eco-frozen-except eco-frozen-check eco-frozen-check-test
+eco-frozen-except: eco-patch
+	python3 scripts/eco_frozen.py $(ECO_DIR)/reports/eco_patch.json signoff/paros_pmu_eco1.toml --write
+
+eco-frozen-check:
+	python3 scripts/eco_frozen.py $(ECO_DIR)/reports/eco_patch.json signoff/paros_pmu_eco1.toml
+
+# The comparison must fail on a configuration with one exception dropped
+eco-frozen-check-test:
+	@mkdir -p $(SIGNOFF_SELFTEST_DIR)
+	@echo "eco-frozen-check-test: a configuration with one exception dropped must fail"
+	@awk '/^  "/ && !done {done = 1; next} {print}' signoff/paros_pmu_eco1.toml > $(SIGNOFF_SELFTEST_DIR)/eco_frozen_bad.toml
+	@python3 scripts/eco_frozen.py $(ECO_DIR)/reports/eco_patch.json $(SIGNOFF_SELFTEST_DIR)/eco_frozen_bad.toml; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "eco-frozen-check-test: ok, the comparison failed as it must"; \
+	else echo "eco-frozen-check-test: FAIL, exit $$status where 1 was expected"; exit 1; fi
+
+# Flat timing across the hierarchy with the ECO'd top, one mode and corner
+# a session
+ECO_FLAT_REPORTS := $(ECO_DIR)/flat
+.PHONY: flat-timing-eco
+flat-timing-eco:
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  env FLAT_TOP_DIR=$(ECO_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(ECO_FLAT_REPORTS) \
+	    sta -no_init -threads 4 -exit scripts/flat_timing.tcl > $(ECO_FLAT_REPORTS)_$${mode}_$$corner.log 2>&1 \
+	    || status=1; grep "^flat_timing:" $(ECO_FLAT_REPORTS)_$${mode}_$$corner.log; \
+	done; done; exit $$status

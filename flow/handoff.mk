@@ -16,6 +16,12 @@ HANDOFF_OUTLINE_paros_slice_south := --outline 117.77,59.94
 HANDOFF_OUTLINE_paros_slice_west := --outline 59.94,117.72
 HANDOFF_OUTLINE_paros_pmu := --outline 255.74,325.62 --notch 107.57,121.23
 
+# Where each level's build lies. Release 1.2 hands off the ECO'd top.
+HANDOFF_TOP ?= build/paros_pmu_eco1
+HANDOFF_SOURCE_paros_slice_south := build/paros_slice_south
+HANDOFF_SOURCE_paros_slice_west := build/paros_slice_west
+HANDOFF_SOURCE_paros_pmu := $(HANDOFF_TOP)
+
 HANDOFF_SDC_paros_slice_south := constraints/slice
 HANDOFF_SDC_paros_slice_west := constraints/slice
 HANDOFF_SDC_paros_pmu := constraints/pmu
@@ -35,11 +41,11 @@ handoff-check: $(HANDOFF_LEVELS:%=handoff-check-%)
 # Refuse views older than the key of their level's final stage, which the
 # flow writes when that stage is done
 define handoff_fresh
-	@key=$$(ls build/$(1)/6_final.key build/$(1)/.6_final.key 2> /dev/null | head -1); \
+	@key=$$(ls $(HANDOFF_SOURCE_$(1))/6_final.key $(HANDOFF_SOURCE_$(1))/.6_final.key 2> /dev/null | head -1); \
 	if [ -z "$$key" ]; then echo "handoff: $(1): the final stage has no key; build the level first"; exit 1; fi; \
 	for view in $(2); do \
-	  if [ ! -e build/$(1)/views/$$view ]; then echo "handoff: $(1): build/$(1)/views/$$view is missing"; exit 1; fi; \
-	  if [ $$key -nt build/$(1)/views/$$view ]; then \
+	  if [ ! -e $(HANDOFF_SOURCE_$(1))/views/$$view ]; then echo "handoff: $(1): $(HANDOFF_SOURCE_$(1))/views/$$view is missing"; exit 1; fi; \
+	  if [ $$key -nt $(HANDOFF_SOURCE_$(1))/views/$$view ]; then \
 	    echo "handoff: $(1): $$view is older than the final stage; make the level's views again"; exit 1; fi; \
 	done
 endef
@@ -49,7 +55,7 @@ endef
 define handoff_timing
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: $(1): Liberty at $$corner"; \
-	  env HANDOFF_LEVEL=$(1) HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$corner HANDOFF_ODB=build/$(1)/6_final.odb \
+	  env HANDOFF_LEVEL=$(1) HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_SOURCE_$(1))/6_final.odb \
 	    HANDOFF_MACRO_LIBS="$(subst CORNER,$$corner,$(2))" HANDOFF_SDC=$(HANDOFF_SDC_$(1))_func.sdc \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef HANDOFF_OUTPUTS=$(HANDOFF_WORK)/$(1)/outputs_$$corner.txt \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/$(1)/liberty_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
@@ -62,7 +68,7 @@ endef
 define handoff_constraints
 	@for mode in func shift; do \
 	  echo "handoff: $(1): constraints of the mode $$mode"; \
-	  env HANDOFF_LEVEL=$(1) HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=SS HANDOFF_ODB=build/$(1)/6_final.odb \
+	  env HANDOFF_LEVEL=$(1) HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) HANDOFF_CORNER=SS HANDOFF_ODB=$(HANDOFF_SOURCE_$(1))/6_final.odb \
 	    HANDOFF_MACRO_LIBS= HANDOFF_SDC=$(HANDOFF_SDC_$(1))_$$mode.sdc HANDOFF_MODE=$$mode \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_SS.spef \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF_WORK)/$(1)/sdc_$$mode.log flow/handoff.tcl > /dev/null || exit 1; \
@@ -70,8 +76,9 @@ define handoff_constraints
 endef
 
 # Slices: layout and abstract as built with their views. The constraints
-# are written out again, since the project's own source a helper of the
-# sign-off, and the netlist without fill and tap cells.
+# are written out again with every command resolved, because the project's
+# own constraints source a helper of the sign-off, and the netlist is
+# written without fill and tap cells.
 define handoff_slice
 handoff-$(1): $(1)-views
 	$$(call handoff_fresh,$(1),$(1).gds $(1).lef)
@@ -86,24 +93,24 @@ endef
 $(foreach level,$(HANDOFF_SLICES),$(eval $(call handoff_slice,$(level))))
 
 # Top: the L abstract, netlist, layout and resolved constraints as built
-# with its views. Its timing views are written again over the slices'
-# hand-off views, without the clock pins' driver.
-handoff-paros_pmu: top-views $(HANDOFF_SLICES:%=handoff-%)
+# with its views, from the ECO'd top. Its timing views are written again
+# over the slices' hand-off views, without the clock pins' driver.
+handoff-paros_pmu: $(if $(filter build/paros_pmu,$(HANDOFF_TOP)),top-views,eco-views) $(HANDOFF_SLICES:%=handoff-%)
 	$(call handoff_fresh,paros_pmu,paros_pmu.gds paros_pmu.lef paros_pmu.v paros_pmu_func.sdc paros_pmu_shift.sdc)
 	@rm -rf $(HANDOFF_DIR)/paros_pmu $(HANDOFF_WORK)/paros_pmu
 	@mkdir -p $(HANDOFF_DIR)/paros_pmu $(HANDOFF_WORK)/paros_pmu
-	cp $(foreach view,.gds .lef .v _func.sdc _shift.sdc,build/paros_pmu/views/paros_pmu$(view)) $(HANDOFF_DIR)/paros_pmu/
-	@for corner in $(HANDOFF_CORNERS); do cp build/paros_pmu/6_final.spef $(HANDOFF_DIR)/paros_pmu/paros_pmu_$$corner.spef; done
+	cp $(foreach view,.gds .lef .v _func.sdc _shift.sdc,$(HANDOFF_TOP)/views/paros_pmu$(view)) $(HANDOFF_DIR)/paros_pmu/
+	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF_DIR)/paros_pmu/paros_pmu_$$corner.spef; done
 	$(call handoff_timing,paros_pmu,$(HANDOFF_SRAM_LIBS) $(foreach slice,$(HANDOFF_SLICES),$(HANDOFF_DIR)/$(slice)/$(slice)_CORNER.lib))
 	@ls -l $(HANDOFF_DIR)/paros_pmu
 
 # Read every view of a level back, and hold the top's abstract to the
 # floorplan's notch as well
 HANDOFF_MACROS_paros_pmu := $(foreach lib,$(HANDOFF_SRAM_LIBS) $(foreach slice,$(HANDOFF_SLICES),$(HANDOFF_DIR)/$(slice)/$(slice)_CORNER.lib),--macro-lib $(lib))
-HANDOFF_NOTCH_paros_pmu := python3 scripts/check_lef_top.py $(HANDOFF_DIR)/paros_pmu/paros_pmu.lef build/paros_pmu/reports/outline.txt
+HANDOFF_NOTCH_paros_pmu := python3 scripts/check_lef_top.py $(HANDOFF_DIR)/paros_pmu/paros_pmu.lef $(HANDOFF_TOP)/reports/outline.txt
 define handoff_check
 handoff-check-$(1): handoff-$(1)
-	$(PYTHON_EXE) scripts/check_views.py $(1) $(HANDOFF_DIR)/$(1) --odb build/$(1)/6_final.odb \
+	$(PYTHON_EXE) scripts/check_views.py $(1) $(HANDOFF_DIR)/$(1) --odb $(HANDOFF_SOURCE_$(1))/6_final.odb \
 	  --sdc $(HANDOFF_SDC_$(1))_func.sdc $(HANDOFF_OUTLINE_$(1)) $(HANDOFF_MACROS_$(1)) --work $(HANDOFF_WORK)/check/$(1)
 	$(HANDOFF_NOTCH_$(1))
 endef

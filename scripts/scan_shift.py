@@ -585,15 +585,14 @@ def inject_fault(netlist, fault, copy, outputs):
     return copy
 
 
-def synchronizer_names(level):
-    path = f"build/{level}/1_synth_synchronizers.txt"
+def synchronizer_names(path):
     if not os.path.exists(path):
         return None
     with open(path) as handle:
         return {line.strip() for line in handle if line.strip()}
 
 
-def trace_level(level, design):
+def trace_level(level, design, folders):
     """Every chain of the level, its flops on their clock trees, and its faults."""
     count = CHAIN_COUNT[level]
     width = len(design.top.bits("scan_out"))
@@ -633,9 +632,10 @@ def trace_level(level, design):
     memo = {}
     synchronizers = {}
     for name in ([TOP] + SLICES) if level == TOP else [level]:
-        names = synchronizer_names(name)
+        listing = os.path.join(folders[name], "1_synth_synchronizers.txt")
+        names = synchronizer_names(listing)
         if names is None:
-            say(f"{level}: note: no synchronizer list build/{name}/1_synth_synchronizers.txt, "
+            say(f"{level}: note: no synchronizer list {listing}, "
                 f"so the flops of {name} are not held to it")
         else:
             synchronizers[name] = names
@@ -761,7 +761,7 @@ def run_level(level, netlists, models, outputs, args):
     say(f"{level}: {cells} cells read in {time.time() - started:.0f} s from {', '.join(files)}")
 
     # Trace the chains
-    chains, untraceable, missed, scan, others, unlisted = trace_level(level, design)
+    chains, untraceable, missed, scan, others, unlisted = trace_level(level, design, args.folders)
     on_chains = sum(len(chain["flops"]) for chain in chains if chain)
     say(f"{level}: {len(scan)} scan flops, {on_chains} on chains, {len(others)} other flops and latches")
     if missed:
@@ -828,6 +828,8 @@ def run_level(level, netlists, models, outputs, args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", default="6_final", help="database build/LEVEL/STAGE.odb of every level")
+    parser.add_argument("--top-dir", default=f"build/{TOP}",
+                        help="folder of the top's database and synchronizer list, for a top built elsewhere")
     parser.add_argument("--levels", nargs="+", choices=LEVELS, default=LEVELS)
     parser.add_argument("--simulator", choices=["auto", "icarus", "verilator"], default="auto",
                         help="auto runs the slices on Icarus and the flat top on Verilator")
@@ -842,6 +844,8 @@ def main():
     started = time.time()
     run_name = f"{args.stage}_{args.fault}" if args.fault else args.stage
     args.work = os.path.join(args.work, run_name)
+    args.folders = {level: f"build/{level}" for level in LEVELS}
+    args.folders[TOP] = os.path.normpath(args.top_dir)
     if args.fault:
         args.levels = [level for level in args.levels if level in ("paros_slice_south", TOP)]
     try:
@@ -858,6 +862,8 @@ def main():
         shutil.rmtree(args.work, ignore_errors=True)
         os.makedirs(args.work)
         say(f"run at stage {args.stage}, work in {args.work}")
+        if TOP in args.levels:
+            say(f"top from {args.folders[TOP]}")
         models, outputs = kit_models(args.work)
 
         # Write every netlist that the levels need
@@ -865,7 +871,8 @@ def main():
         netlists = {}
         for level in LEVELS:
             if level in needed:
-                netlists[level] = write_netlist(level, f"build/{level}/{args.stage}.odb", args.work)
+                netlists[level] = write_netlist(level, os.path.join(args.folders[level], f"{args.stage}.odb"),
+                                                args.work)
         if args.fault:
             copy = os.path.join(args.work, f"paros_slice_south_{args.fault}.v")
             netlists["paros_slice_south"] = inject_fault(netlists["paros_slice_south"], args.fault, copy, outputs)
@@ -880,7 +887,10 @@ def main():
             say(f"{level}: cannot run: {reason}")
             verdicts[level] = "NOT RUN"
 
-    summary = ", ".join(f"{level} {verdict}" for level, verdict in verdicts.items())
+    # Name the top by its folder, so that a run on another top says which
+    names = {level: level for level in LEVELS}
+    names[TOP] = os.path.basename(args.folders[TOP])
+    summary = ", ".join(f"{names[level]} {verdict}" for level, verdict in verdicts.items())
     elapsed = time.time() - started
     if any(verdict == "NOT RUN" for verdict in verdicts.values()):
         print(f"SCAN SHIFT NOT RUN ({summary}, {elapsed:.0f} s)")

@@ -14,7 +14,8 @@ import sys
 BENCH = "tests/xprop/paros_xprop_tb.sv"
 BENCH_TOP = "paros_xprop_tb"
 MACRO_MODELS = "rtl/macros/*.sv"
-LEVELS = ["paros_pmu", "paros_slice_south", "paros_slice_west"]
+TOP = "paros_pmu"
+LEVELS = [TOP, "paros_slice_south", "paros_slice_west"]
 VT_SUFFIXES = ["R", "L", "SL"]
 
 # Control outputs and the register behind each, for the bad input
@@ -68,8 +69,10 @@ def describe(path):
     return f"{path} ({stamp:%Y-%m-%d %H:%M:%S})"
 
 
-def rtl_files():
-    with open("design.json") as handle:
+def rtl_files(design_file):
+    if not os.path.exists(design_file):
+        stop(f"missing design file {design_file}")
+    with open(design_file) as handle:
         design = json.load(handle)
     files = list(design["files"]) + sorted(glob.glob(MACRO_MODELS))
     for path in files:
@@ -83,13 +86,19 @@ def drop_reset(files, output, work):
     target, register = RESET_LINES[output]
     copies = []
     for path in files:
-        copy = os.path.join(work, path)
+        parts = [part for part in os.path.normpath(path).split(os.sep) if part not in ("", "..")]
+        copy = os.path.join(work, *parts)
         os.makedirs(os.path.dirname(copy), exist_ok=True)
         shutil.copyfile(path, copy)
         copies.append(copy)
 
+    # Find the copy of the file that holds the register, wherever the design keeps it
+    matches = [copy for copy in copies if copy.endswith(os.sep + target)]
+    if len(matches) != 1:
+        stop(f"expected one source {target} in the design, found {len(matches)}")
+    copy = matches[0]
+
     # Remove the assignment from the reset branch only
-    copy = os.path.join(work, target)
     with open(copy) as handle:
         lines = handle.readlines()
     kept = []
@@ -143,13 +152,13 @@ def kit_models(work):
     return models
 
 
-def level_netlist(level, stage, work):
+def level_netlist(level, folder, stage, work):
     """A level's netlist at the stage, written from its database if need be."""
-    netlist = f"build/{level}/{stage}.v"
+    netlist = os.path.join(folder, f"{stage}.v")
     if os.path.exists(netlist):
         print(f"xprop: {level}: netlist {describe(netlist)}")
         return netlist
-    database = f"build/{level}/{stage}.odb"
+    database = os.path.join(folder, f"{stage}.odb")
     if not os.path.exists(database):
         stop(f"{level}: neither {netlist} nor {database} exists")
     print(f"xprop: {level}: database {describe(database)}")
@@ -176,12 +185,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", metavar="STAGE",
                         help="run on build/LEVEL/STAGE.v of every level, or on STAGE.odb written out as Verilog")
+    parser.add_argument("--top-dir", default=f"build/{TOP}",
+                        help="folder of the top's netlist or database for --netlist, for a top built elsewhere")
+    parser.add_argument("--design", default="design.json",
+                        help="design file whose files are the RTL, such as a patched copy's")
     parser.add_argument("--drop-reset", choices=sorted(RESET_LINES),
                         help="run on a copy of the RTL without this output's reset, which must fail")
     parser.add_argument("--work", default="build/checks/xprop")
     args = parser.parse_args()
     if args.netlist and args.drop_reset:
         stop("--drop-reset applies to the RTL only")
+    if args.netlist and args.design != parser.get_default("design"):
+        stop("--design applies to the RTL only")
+    if not args.netlist and args.top_dir != parser.get_default("top_dir"):
+        stop("--top-dir applies to a netlist run only")
 
     if args.netlist:
         run_name = f"netlist_{args.netlist}"
@@ -202,14 +219,16 @@ def main():
     if args.netlist:
         if shutil.which("openroad") is None:
             stop("openroad is not on PATH")
-        print(f"xprop: netlist run at stage {args.netlist}")
-        sources = [level_netlist(level, args.netlist, work) for level in LEVELS]
+        print(f"xprop: netlist run at stage {args.netlist}, top from {os.path.normpath(args.top_dir)}")
+        folders = {level: f"build/{level}" for level in LEVELS}
+        folders[TOP] = args.top_dir
+        sources = [level_netlist(level, folders[level], args.netlist, work) for level in LEVELS]
         sources += sorted(glob.glob(MACRO_MODELS)) + [kit_models(work)]
     else:
-        sources = rtl_files()
+        sources = rtl_files(args.design)
         if args.drop_reset:
             sources = drop_reset(sources, args.drop_reset, work)
-        print(f"xprop: RTL run on {len(sources)} files, newest "
+        print(f"xprop: RTL run on {len(sources)} files of {args.design}, newest "
               f"{describe(max(sources, key=os.path.getmtime))}")
 
     # Compile
