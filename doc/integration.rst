@@ -245,10 +245,9 @@ Insertion delay
 
 The block's trees are built and balanced inside, from each clock pin to
 every register and SRAM, slices included. Your tree delivers each clock to
-its pin and balances it against your own registers that talk to the block.
-The figures below are from the edge at the top's pin at SS, with the
-constraints' driver on the pin and the late 5% derate, taken from the
-Paros-PMU clock table. They are the latencies your tree must allow for.
+its pin. The figures below are from the edge at the top's pin at SS, with
+the constraints' driver on the pin and the late 5% derate, taken from the
+Paros-PMU clock table.
 
 .. list-table::
    :header-rows: 1
@@ -306,6 +305,26 @@ The ``prof_clk`` figures include the SRAM clock pins and are estimates.
 ``scan_clk`` reaches every tree through a clock mux, and its skew only has
 to meet hold on each chain, which the mode shift times.
 
+Balance ``prof_clk`` and ``hclk`` against your own registers that talk to
+the block, allowing for the latencies in the table, because the port
+budgets of these clocks count from the mean arrival at the block's
+registers (see Port budgets).
+
+Balance each ``ev_clk{q}`` pin as a plain sink, with no insertion delay of
+its own, against the quadrant's registers that launch the ``q{q}_`` inputs,
+so that the edge at the pin is their launching edge. The ``ev_clk`` rows of
+the table must not be allowed for on this interface. They show where the
+slices' registers see the clock, and the block covers that offset itself
+(see Quadrant inputs).
+
+The timing views carry the latency to the block's own registers, so a chip
+timer that reads them allows for it by itself. The top's view has no
+register of its own on ``ev_clk{q}``, because every one sits inside a
+slice, so its clock tree figure for ``ev_clk{q}`` (about 51 ps at SS) is
+only the trunk to the slice pin. If your tree builder reads that figure as
+the pin's insertion delay, set it to zero for these pins. The view's arcs
+for the quadrant inputs count from the edge at the pin, as the budget does.
+
 The mode shift checks no hold at a synchronizer's first stage. Both clock
 pins of a slice carry ``scan_clk`` then, and the top's trees bring it to
 them up to about 90 ps apart at FF, while the slice's own shift constraints
@@ -317,14 +336,6 @@ top's flat timing sets the exception on the flat netlist, with its reason in
 the top's shift constraints; the slices' own shift constraints keep the
 check, which they meet with both pins on one clock. Keep the exception in a
 chip-level flat run of the mode shift.
-
-The timing views carry the latency to the block's own registers, so a chip
-timer that reads them allows for it by itself. Note that the top's view has
-no register of its own on ``ev_clk{q}``, because every one sits inside a
-slice. Its clock tree figure for ``ev_clk{q}`` (about 51 ps at SS) is
-therefore only the trunk to the slice pin, and the quadrant inputs are timed
-from the edge at the pin (see Port budgets). Use the table above, not that
-figure, to plan your tree.
 
 Resets
 ------
@@ -370,14 +381,8 @@ uses outside the block. It counts from the mean arrival of the clock at the
 block's registers of that clock. The hand-off constraints name that
 reference as the clock pin of the register nearest the mean
 (``-reference_pin``), and the timing views give it as part of every arc, so
-time the block at the chip level with those views.
-
-The quadrant inputs are the exception. No register of the top runs on a
-quadrant clock, so their budget counts from the ``ev_clk{q}`` edge at the
-top's pin. Each quadrant's data must change no earlier than that edge and
-settle within 455 ps of it. The top delays these inputs on their way to the
-slices, so that data changing right at the edge still meets the hold time of
-the slices' capture flops, which see the clock about 300 ps after the pin.
+time the block at the chip level with those views. The quadrant inputs are
+the exception (see Quadrant inputs).
 
 .. list-table::
    :header-rows: 1
@@ -419,6 +424,34 @@ the slices' capture flops, which see the clock about 300 ps after the pin.
 The inside figures allow for a setup uncertainty of 3% of the period, and
 the hold uncertainty is 8 ps. The constraints load each output with 5 fF and
 drive each input from a ``BUFx4`` cell.
+
+Quadrant inputs
+~~~~~~~~~~~~~~~
+
+No register of the top runs on a quadrant clock, so the quadrant inputs
+count their budget from the ``ev_clk{q}`` edge at the top's pin. Each
+quadrant's data must change no earlier than that edge and settle within
+455 ps of it. The block was signed off with that edge as the quadrant's
+launching edge, which holds only when the pin is balanced as a plain sink
+against the quadrant's launching registers (see Insertion delay).
+
+The slices' capture flops see the clock about 300 ps after the pin. The top
+therefore delays every quadrant input on its way to the slices, so that
+data changing right at the pin's edge still meets their hold time. In the
+rebuild of release 1.1 (commit 3b90b49) this takes 6,598 SLVT ``HB4`` delay
+cells, five or six on each of the 1,104 inputs. Their delay uses up the
+time by which the capture flops see the clock after the pin, so the data
+must still settle within 455 ps of the pin's edge.
+
+A quadrant whose launching registers are balanced against the slices'
+registers, allowing for the table's ``ev_clk`` latencies, launches about
+300 ps after the edge at the pin, and its data misses the 455 ps window.
+Flat timing reads this case with each quadrant's input delays moved later
+by the mean arrival of ``ev_clk{q}`` at the slices' registers (``make
+flat-timing-quadrant-mean``). On the same rebuild every quadrant input then
+misses setup at SS, by 129.6 to 143.8 ps, where the budget counted from the
+pin leaves at least 144.5 ps (see the run record Quadrant budget from the
+slices' register mean).
 
 Supply and power grid
 ---------------------
@@ -612,4 +645,5 @@ What the hand-off leaves out
 
 Every level of these views is signed off (SIGNOFF PASS in the release run),
 and flat timing across the hierarchy passes in both modes at SS and FF,
-with the synchronizer exception of the mode shift described above.
+with the quadrant budget counted from the pin and the synchronizer
+exception of the mode shift described above.

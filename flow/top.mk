@@ -274,6 +274,24 @@ flat-timing:
 	    || status=1; grep "^flat_timing:" $(FLAT_REPORTS)_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
+# Flat timing of the mode func with the quadrant budget counted from the
+# mean arrival of ev_clk{q} at the slices' registers. The block is signed
+# off with the budget counted from the pin, so a miss here is the figure
+# the target exists to report. It exits 0 once both corners have reported
+# and fails only when a session could not run or measure the mean, so that
+# a missing figure is never read as a result.
+FLAT_QUADRANT_REPORTS := $(FLAT_REPORTS)_quadrant_mean
+.PHONY: flat-timing-quadrant-mean
+flat-timing-quadrant-mean:
+	@mkdir -p $(FLAT_QUADRANT_REPORTS)
+	@status=0; for corner in SS FF; do \
+	  log=$(FLAT_QUADRANT_REPORTS)_$$corner.log; \
+	  env FLAT_MODE=func FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_QUADRANT_REPORTS) FLAT_QUADRANT_REFERENCE=mean \
+	    sta -no_init -threads 4 -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -q "^flat_timing: done" $$log || status=1; \
+	  grep -E "^flat_timing: (func .* q[0-3] |done|FAIL)" $$log || tail -5 $$log; \
+	done; exit $$status
+
 # Flat timing must fail with every period cut in half
 flat-timing-faults:
 	@echo "flat-timing-faults: func at SS with every period halved must fail"

@@ -3,6 +3,9 @@
 # Run in sta, one mode and one corner a session:
 #   env FLAT_MODE=func FLAT_CORNER=SS sta -no_init -exit scripts/flat_timing.tcl
 # FLAT_PERIOD_SCALE scales every clock's period, for the check's own test.
+# FLAT_TOP_DIR reads the top from another build folder, such as an ECO's.
+# FLAT_QUADRANT_REFERENCE=mean counts the quadrant budget from the mean
+# arrival of ev_clk{q} at the slices' registers instead of the pin (func only).
 
 proc fail {message} {
   puts "flat_timing: FAIL $message"
@@ -13,12 +16,21 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set report_dir $::env(FLAT_REPORTS)
 set scale [expr {[info exists ::env(FLAT_PERIOD_SCALE)] ? $::env(FLAT_PERIOD_SCALE) : 1.0}]
+set reference [expr {[info exists ::env(FLAT_QUADRANT_REFERENCE)] ? $::env(FLAT_QUADRANT_REFERENCE) : "pin"}]
+if {$reference ni {pin mean}} {
+  fail "FLAT_QUADRANT_REFERENCE is $reference, not pin or mean"
+}
+if {$reference eq "mean" && $mode ne "func"} {
+  fail "the quadrant budget from the registers' mean is timed in the mode func only"
+}
 file mkdir $report_dir
 set slices {u_slice0 paros_slice_south u_slice1 paros_slice_south u_slice2 paros_slice_west u_slice3 paros_slice_west}
 
 # Every input must be there
-set netlists [list build/paros_slice_south/6_final.v build/paros_slice_west/6_final.v build/paros_pmu/6_final.v]
-set parasitics [list build/paros_pmu/6_final.spef build/paros_slice_south/6_final.spef build/paros_slice_west/6_final.spef]
+set top_dir [expr {[info exists ::env(FLAT_TOP_DIR)] ? $::env(FLAT_TOP_DIR) : "build/paros_pmu"}]
+puts "flat_timing: the top from $top_dir"
+set netlists [list build/paros_slice_south/6_final.v build/paros_slice_west/6_final.v $top_dir/6_final.v]
+set parasitics [list $top_dir/6_final.spef build/paros_slice_south/6_final.spef build/paros_slice_west/6_final.spef]
 foreach file [concat $netlists $parasitics] {
   if {![file exists $file]} {
     fail "missing $file"
@@ -40,7 +52,7 @@ link_design paros_pmu
 puts "flat_timing: [llength [get_cells -hierarchical *]] instances linked"
 
 # Read each level's parasitics, a slice's under its instance
-read_spef build/paros_pmu/6_final.spef
+read_spef $top_dir/6_final.spef
 foreach {instance level} $slices {
   read_spef -path $instance build/$level/6_final.spef
 }
@@ -107,6 +119,57 @@ if {$mode eq "shift"} {
   set_false_path -hold -to $synchronizers
 }
 
+# Quadrant inputs from the slices' register mean
+# A quadrant whose launching registers are balanced against the slices'
+# registers launches its data that much after the edge at the top's pin,
+# so each quadrant's input delays move later by the mean arrival of its
+# clock at those registers, measured here on the propagated tree. The
+# quadrant inputs' slack is reported before and after the move.
+proc quadrant_slack {q label} {
+  set line [format "%-6s %-3s q%d %-16s" $::mode $::corner $q $label]
+  foreach side {max min} {
+    set paths [find_timing_paths -from [get_ports q${q}_*] -path_delay $side -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      fail "no path from the q${q}_ inputs"
+    }
+    set slack ""
+    set total 0.0
+    set negative 0
+    foreach path $paths {
+      set value [get_property $path slack]
+      if {$slack eq "" || $value < $slack} {
+        set slack $value
+      }
+      if {$value < 0} {
+        set total [expr {$total + $value}]
+        incr negative
+      }
+    }
+    append line [format "  %-5s wns %8.1f tns %10.1f ps (%d of %d negative)" \
+      [expr {$side eq "max" ? "setup" : "hold"}] $slack $total $negative [llength $paths]]
+  }
+  puts "flat_timing: $line"
+  return $line
+}
+
+set quadrant_lines {}
+if {$reference eq "mean"} {
+  foreach q {0 1 2 3} {
+    lappend quadrant_lines [quadrant_slack $q "from the pin"]
+  }
+  foreach q {0 1 2 3} {
+    if {[catch {mean_clock_arrival ev_clk$q} latency] || ![string is double -strict $latency] || $latency <= 0} {
+      fail "no mean arrival of ev_clk$q at the slices' registers: $latency"
+    }
+    set period [get_property [get_clocks ev_clk$q] period]
+    set quadrant [get_ports q${q}_*]
+    set_input_delay -clock ev_clk$q -max [expr {$period / 2 + $latency}] $quadrant
+    set_input_delay -clock ev_clk$q -min $latency $quadrant
+    puts [format "flat_timing: %-6s %-3s q%d mean arrival of ev_clk%d at the registers %.1f ps" $mode $corner $q $q $latency]
+    lappend quadrant_lines [quadrant_slack $q "from the mean"]
+  }
+}
+
 # Report setup and hold per clock
 set report [open $report_dir/${mode}_$corner.txt w]
 set worst {}
@@ -161,9 +224,22 @@ foreach {instance level} $slices {
   puts $report $line
   puts "flat_timing: $line"
 }
+foreach line $quadrant_lines {
+  puts $report $line
+}
 close $report
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $report_dir/${mode}_${corner}_setup_paths.txt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $report_dir/${mode}_${corner}_hold_paths.txt
+
+# Report the quadrant mode's slack without a verdict
+# The block is signed off with the quadrant budget counted from the pin, so
+# a miss in this mode is the figure it exists to show, not a fault of the
+# layout. It exits 0 once every figure is written and fails only when it
+# cannot produce them, so that a missing figure is never read as a result.
+if {$reference eq "mean"} {
+  puts "flat_timing: done $mode at $corner, quadrant budget from the registers' mean, no verdict"
+  exit 0
+}
 
 if {[dict get $worst max] < 0 || [dict get $worst min] < 0} {
   fail "negative slack in $mode at $corner, see $report_dir/${mode}_$corner.txt"
