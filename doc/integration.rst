@@ -9,9 +9,20 @@ budgets are given in the Paros-PMU specification, the ports, registers and
 resets in the Paros-PMU interface, and the insertion delay of every clock
 region in the Paros-PMU clock table.
 
-Unless a figure names another run, it comes from the routed databases of the
-release run (``make signoff`` at commit 8b43369, whose databases are those
-of the earlier release at commit d09d9d4).
+Release 1.2 delivers the top as changed by a functional ECO on the routed
+top of release 1.1, and the slices of release 1.1 unchanged. The ECO adds
+``IRQ_STATUS`` bit 6 (snapshot completed) and its enable, and sets the
+revision in ``ID`` to 0x02 (Paros-PMU interface, Control and status
+registers). It changes no port, pin, outline or placed cell of release 1.1:
+it adds 286 cells in free sites of the top, sweeps 107 cells that drive
+nothing once it is in, and puts its two new registers on scan chain 16.
+Every view of the top below is that of the ECO'd top.
+
+Unless a figure names another run, it comes from the routed databases of
+release 1.1 (``make signoff`` at commit 8b43369, rebuilt with the same
+sign-off figures from an empty build folder at commit 3b90b49). The ECO
+moves the top's sign-off slack in the mode func by less than 1 ps, and the
+README compares the two tops' figures.
 
 Hand-off views
 --------------
@@ -528,8 +539,8 @@ Scan
 
 The block has 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``.
 Every flop except the 424 flops and latches of the synchronizers is on a
-chain, 18,737 in all. ASAP7 scan flops have only an inverted output, so a
-chain may invert the data that it shifts. The lengths are those of the
+chain, 18,739 in all (18,737 in release 1.1). ASAP7 scan flops have only
+an inverted output, so a chain may invert the data that it shifts. The lengths are those of the
 delivered netlists, and ``make scan-shift`` shifted every chain on them.
 
 .. list-table::
@@ -555,10 +566,15 @@ delivered netlists, and ``make scan-shift`` shifted every chain on them.
      - ``prof_clk``
      - 285
      - inverted
-   * - 16, 17
+   * - 16
      - top
      - ``prof_clk``
-     - 732 each
+     - 734 (732 in release 1.1)
+     - as shifted in
+   * - 17
+     - top
+     - ``prof_clk``
+     - 732
      - as shifted in
    * - 18
      - top
@@ -612,11 +628,11 @@ handoff-selftest`` shows the check failing on a copy of the south slice's
 views with ``ev_clk`` moved to the inner edge, 25 ps added to every
 clock-to-output table at SS and the shift constraints left out.
 
-On the databases of the release run (commit 8b43369), every level
-passed. The worst clock-to-output difference was below 0.01 ps at every
-corner, as it should be, since each table is set onto those arrivals. The
-comparison guards against a view written from another database, corner or
-clock driver.
+On the databases of release 1.2 (the slices of release 1.1 and the ECO'd
+top, with ``make handoff`` at commit 55e2615), every level passed. The worst
+clock-to-output difference was below 0.01 ps at every corner, as it should
+be, since each table is set onto those arrivals. The comparison guards
+against a view written from another database, corner or clock driver.
 
 Estimates
 ---------
@@ -643,7 +659,8 @@ What the hand-off leaves out
 - A power intent file. The block has a single always-on supply.
 - Timing of the capture cycle between domains.
 
-Every level of these views is signed off (SIGNOFF PASS in the release run),
+Every level of these views is signed off (SIGNOFF PASS in the release run
+of release 1.2, the top as ``paros_pmu-eco1``),
 and flat timing across the hierarchy passes in both modes at SS and FF,
 with the quadrant budget counted from the pin and the synchronizer
 exception of the mode shift described above.

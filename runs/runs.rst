@@ -283,3 +283,47 @@ with ideal clocks until the clock tree is built; hold is at FF once it is.
      - 0 router markers, drc and lvs pass
      - 2,955 um2 of cells at the top
      - release.rst, runs/signoff.csv
+   * - release 1.1 rebuilt, make signoff from an empty build folder
+     - 3b90b49
+     - all three
+     - sign-off, SIGNOFF PASS at every level, every own check passes
+     - +33.7 top, +0.18 south, +4.53 west (sign-off); flat +12.7 (func SS)
+     - 0
+     - +0.7 top, +0.17 south, +0.78 west (sign-off); flat +0.7 (shift FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 2,955 um2 of cells at the top
+     - release.rst, runs/signoff.csv unchanged
+   * - flat timing with the quadrant budget from the slices' register mean
+     - 1e16fb1, on the release 1.1 rebuild
+     - all three
+     - flat timing, func at SS and FF
+     - -143.8 on the quadrant inputs (SS)
+     - 
+     - +181.9 on the quadrant inputs (FF)
+     - 
+     - 
+     - 
+     - quadrant_reference.rst
+   * - ECO 1 on the rebuilt release 1.1 top, first trial
+     - 39b2879 and the working tree
+     - paros_pmu-eco1
+     - sign-off
+     - +33.9 top (flow, func SS); patch +122.6
+     - 0
+     - +0.6 (flow, shift FF); patch +15.3
+     - 0
+     - 0 router markers
+     - 286 cells added, 107 removed
+     - eco1.rst
+   * - release run 1.2, make signoff on the release 1.1 rebuild's build folder
+     - 55e2615
+     - all three and paros_pmu-eco1
+     - sign-off, SIGNOFF PASS at all four, every own check passes on both tops
+     - +33.3 ECO'd top, +33.7 top, +0.18 south, +4.53 west (sign-off); flat +12.7 (func SS)
+     - 0
+     - +0.7 ECO'd top and top, +0.17 south, +0.78 west (sign-off); flat +0.7 (shift FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 2,971 um2 of cells at the ECO'd top
+     - release.rst, eco1.rst, runs/signoff.csv
