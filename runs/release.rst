@@ -1,3 +1,119 @@
+Release 1.2 run
+===============
+
+The release run of release 1.2 is one ``make signoff
+SIGNOFF_FLAGS=--record`` at commit 55e2615, started at 11:45:08 UTC on
+2026-12-26 and finished at 12:47:05 UTC (1 h 02 min), at 4 threads a flow
+step, 4 threads a slice sign-off and 6 for each of the top's two sign-offs.
+A first attempt at the same commit, started at 10:54:59 UTC, ended at about
+11:20 UTC when a command meant to stop another sign-off run stopped its ECO
+sign-off and the make itself, and was made again from the start. The run
+used the build folder of a build of release 1.1 made just before it: one
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone at commit 3b90b49
+with an empty ``build/`` folder, from 08:14:38 to 10:31:44 UTC (2 h 17 min).
+That build gave SIGNOFF PASS at every level and passed every own check, with
+the figures of release 1.1: runs/signoff.csv came out unchanged, and so did
+the clock tables and flat timing. Its netlists, layouts and parasitics are
+the hashes in runs/release_1_1.sha256.
+
+Every stage of release 1.1 is keyed on the content of its inputs, and none
+of them changed between the two commits, so the release 1.2 run found them
+up to date (4 s a level) and did not redo them; ``make release-rebuilt``
+confirmed the hashes. This is not the run from an empty build folder that
+a release asks for: such a run of release 1.2 would repeat the release 1.1
+build (2 h 17 min) before the ECO, which did not fit in the time left. The
+ECO's stages, every sign-off and every own check ran at 55e2615. The ECO
+ran once before in another clone on the same release 1.1 build, and the
+release run's ECO came out with the same netlist and layout (identical
+``6_final.v`` and ``6_final.def``).
+
+The clones lay outside the folder that holds the locked limits, which the
+lock check reads from the checkout's parent folder, so a link to that
+folder was put beside them before the run. The lock check then compared
+the locked limits at all four levels (in the release 1.1 rebuild it had
+nothing to compare, N/A).
+
+The summary table of the run::
+
+  build-south        PASS           build/paros_slice_south/views/paros_slice_south.gds
+  build-west         PASS           build/paros_slice_west/views/paros_slice_west.gds
+  build-top          PASS           build/paros_pmu/views/paros_pmu.gds
+  lef-top            PASS           all passed
+  floorplan-top      PASS           all passed
+  release-rebuilt    PASS           all 9 netlists, layouts and parasitics equal release 1.1's
+  build-eco          PASS           build/paros_pmu_eco1/views/paros_pmu.gds
+  paros_slice_south  PASS           27 passed
+  paros_slice_west   PASS           27 passed
+  paros_pmu          PASS           29 passed
+  paros_pmu-eco1     PASS           30 passed
+  clock-table-south  PASS           ev_clk 272.1 ps, skew 37.3 ps; prof_clk 182.2 ps, skew 20.4 ps; enable slack at least 523.1 ps
+  clock-table-west   PASS           ev_clk 257.0 ps, skew 31.0 ps; prof_clk 162.1 ps, skew 7.6 ps; enable slack at least 470.4 ps
+  clock-table-top    PASS           prof_clk 447.1 ps, skew 94.6 ps; ev_clk at most 330.2 ps; enable slack at least 541.1 ps
+  flat-timing        PASS           setup 12.7 ps (func SS), hold 0.7 ps (shift FF)
+  sync-proof         PASS           in paros_slice_south and paros_slice_west
+  gated-share        PASS           85.5% of flops behind a regional gate, at least 85%
+  vt-share           PASS           10.6% of cells are SLVT, at most 28%
+  clock-slew         n/a            no SDC sets a clock-path slew limit
+  xprop              PASS           no control output unknown after reset
+  xprop-netlist      PASS           no control output unknown after reset; scan_out unknown in 871 of 871 samples, a test output
+  scan-shift         PASS           SCAN SHIFT PASS (paros_slice_south PASS, paros_slice_west PASS, paros_pmu PASS, 289 s)
+  clock-table-eco    PASS           prof_clk 447.3 ps, skew 94.5 ps; ev_clk at most 330.2 ps; enable slack at least 540.6 ps
+  flat-timing-eco    PASS           setup 12.7 ps (func SS), hold 0.7 ps (shift FF)
+  gated-share-eco    PASS           85.5% of flops behind a regional gate, at least 85%
+  vt-share-eco       PASS           10.6% of cells are SLVT, at most 28%
+  xprop-eco          PASS           no control output unknown after reset
+  xprop-netlist-eco  PASS           no control output unknown after reset; scan_out unknown in 871 of 871 samples, a test output
+  scan-shift-eco     PASS           SCAN SHIFT PASS (paros_slice_south PASS, paros_slice_west PASS, paros_pmu_eco1 PASS, 300 s)
+
+  signoff: 29 rows: 28 passed, 0 failed, 0 not run, 0 open and listed in signoff/pending, 1 not applicable
+  signoff: PASS, every level and every own check
+
+The run wrote the figures of every level into runs/signoff.csv
+(``--record``): the rows of the slices and of the top came out unchanged,
+and ``paros_pmu-eco1`` gained its rows. The four sign-offs' figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup (sign-off)
+     - Hold (sign-off)
+     - Checks
+   * - ``paros_slice_south``
+     - +0.18 ps
+     - +0.17 ps
+     - 27 passed
+   * - ``paros_slice_west``
+     - +4.53 ps
+     - +0.78 ps
+     - 27 passed
+   * - ``paros_pmu``
+     - +33.7 ps (func, SS)
+     - +0.7 ps (shift, FF)
+     - 29 passed
+   * - ``paros_pmu-eco1``
+     - +33.3 ps (func, SS)
+     - +0.7 ps (shift, FF)
+     - 30 passed
+
+``signoff run --release`` on the same databases, each in a folder of its
+own, the slices' beside the first attempt and the tops' beside and after
+the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+   * - ``paros_slice_south``
+     - SIGNOFF PASS, 28 passed (11:18 to 11:44 UTC, beside the first attempt)
+   * - ``paros_slice_west``
+     - SIGNOFF PASS, 28 passed (11:18 to 11:44 UTC, beside the first attempt)
+   * - ``paros_pmu``
+     - SIGNOFF PASS, 30 passed, the record among them (12:06 to 13:34 UTC, at 3 cores beside the run); the run that release 1.1 left unfinished
+   * - ``paros_pmu-eco1``
+     - SIGNOFF PASS, 31 passed, the record among them (12:49 to 13:28 UTC)
+
 Release 1.1 run
 ===============
 

@@ -10,18 +10,23 @@ hardened counter slices in two outlines (`paros_slice_south`,
 
 <img src="runs/paros_pmu_route.png" width="320" alt="Routed top level">
 
-In the release run, one `make signoff` from a clean checkout at commit
-8b43369, both slice outlines and the top give SIGNOFF PASS, flat timing
-across the hierarchy passes in both modes at SS and FF, and every own check
-passes (see Release 1.1). The RTL is frozen at commit f7d6038.
+Release 1.2 is release 1.1 with a functional ECO on its routed top: a
+snapshot-complete interrupt (`IRQ_STATUS` bit 6) and a revision field in
+`ID`. The slices and the top of release 1.1 are rebuilt as they were, and
+the ECO is a scripted stage on the top's routed database, signed off as
+`paros_pmu-eco1` (see Release 1.2). The RTL of release 1.1 is frozen at
+commit f7d6038; the ECO's RTL and testbench changes are patches in `eco/`.
 
 ## Targets and measured results
 
 Each figure names the run that produced it. Figures marked R come from the
-release run (`make signoff` in a clean checkout at commit 8b43369,
-recorded in [runs/release.rst](runs/release.rst)); the runs behind the
-others are in [runs/](runs/runs.rst), and the sign-off figures of the
-passing runs in runs/signoff.csv.
+release run of release 1.1 (`make signoff` in a clean checkout at commit
+8b43369, recorded in [runs/release.rst](runs/release.rst)), and the release
+1.1 rebuild at commit 3b90b49 gave the same figures. Figures marked R2 come
+from the release run of release 1.2 (`make signoff` at commit 55e2615), and
+the rows headed "ECO'd top" give the top of release 1.2 where its figures
+differ. The runs behind the others are in [runs/](runs/runs.rst), and the
+sign-off figures of the passing runs in runs/signoff.csv.
 
 | Target | Limit | Measured | Level | Run |
 |---|---|---|---|---|
@@ -44,6 +49,13 @@ passing runs in runs/signoff.csv.
 | Die area | slice 7,060 um2, top 83,280 um2 | 7,059.4 and 7,056.1 um2, top 83,275.4 um2 | all | R, sign-off goals |
 | Scan shift through every chain | every bit | 28 chains (4 per slice, 20 at the top) pass | all | R, make scan-shift |
 | Four-state simulation | no control output unknown after reset | pass on RTL and on the final netlists | all | R, make xprop, make xprop-netlist |
+| ECO'd top: sign-off | SIGNOFF PASS | SIGNOFF PASS at paros_pmu-eco1, with the `[frozen]` check and the patch's goals | top | R2 |
+| ECO'd top: routed setup and hold (sign-off) | no negative slack | +33.3 / +0.7 ps (func SS setup, shift FF hold); shift setup at SS +465.2 ps, down from +487.8 | top | R2 |
+| ECO'd top: flat timing, both modes at SS and FF | no negative slack | func setup +12.7 ps at SS, hold +0.9 ps at FF; shift setup +408.5 ps at SS, hold +0.7 ps at FF | all | R2, make flat-timing-eco |
+| ECO'd top: prof_clk insertion and skew | 600 ps, 100 ps | 447.3 ps, 94.5 ps | all | R2, make eco-timing |
+| ECO'd top: scan shift | every bit | 20 top chains pass, chain 16 with 734 flops (2 new) | all | R2, make eco-scan-shift |
+| ECO'd top: gated-flop and SLVT shares | at least 85%, at most 28% | 85.5%, 10.6% | all | R2, make eco-gated-share, make eco-vt-share |
+| ECO'd top: placed cells, power | | 23,576 cells (23,397 in release 1.1), 111.1 mW | top | R2, sign-off |
 
 Utilization and size, from the release run:
 
@@ -59,9 +71,104 @@ runs, and 111.1 mW for the top, of which 105.8 mW are its slices
 and SRAMs as the top's sign-off counts them. Figures that rest on the
 SRAMs' typical-only Liberty view are estimates.
 
+## Release 1.2
+
+The release run is `make signoff SIGNOFF_FLAGS=--record` at commit 55e2615
+(recorded in [runs/release.rst](runs/release.rst)), in the build folder of
+a clean-checkout build of release 1.1 at commit 3b90b49 that started with
+an empty `build/`. The stages of release 1.1 are keyed on the content of
+their inputs, which the ECO leaves alone, so they were found up to date and
+not redone; the ECO's stages and every sign-off ran at 55e2615. The release
+1.1 build gave the same sign-off figures as release 1.1 (runs/signoff.csv
+came out unchanged), and `make release-rebuilt` holds any later build to the
+hashes of its netlists, layouts and parasitics (runs/release_1_1.sha256).
+
+What changed:
+
+- `IRQ_STATUS` bit 6, snapshot completed, RW1C, set on the edge that
+  increments `SNAP_COUNT`; `IRQ_ENABLE` bit 6; and the revision 0x02 in
+  `ID` bits 15:8 (0x01 in release 1.1). The interface document specifies
+  the bit, its latency to `irq` and its behaviour in each reset.
+- The change is made as an ECO on the routed top of release 1.1
+  ([runs/eco1.rst](runs/eco1.rst)): the patched RTL is synthesized, the
+  changed registers' cones are copied into the routed database, the patch
+  is placed in free sites with every release cell locked and routed
+  incrementally. Nothing else changes: no port, pin, outline or placed
+  cell of release 1.1, and no slice.
+- Its own sign-off configuration, `signoff/paros_pmu_eco1.toml` (named
+  `paros_pmu-eco1`), includes the top's locked limits unchanged and adds a
+  `[frozen]` table against release 1.1's routed top and goals on the
+  patch's size.
+
+<img src="runs/paros_pmu_eco1_patch.png" width="320" alt="The ECO'd top with the patch's cells marked">
+
+| ECO figure | Bound | Measured |
+|---|---|---|
+| Cells moved, resized | 0, 0 | 0, 0 |
+| Cells added | 286 | 286 (284 cone cells, 2 scan flops) |
+| Cells removed | 107 | 107 (cells of the old cones left driving nothing) |
+| Nets rerouted | 830 | 830 |
+| Frozen ports, pins, pin order, outline, placement, clock tree | no change but the listed exceptions | pass |
+| Paths through the patch | no negative slack | setup +122.6 ps, hold +15.3 ps (func); setup +465.2 ps, hold +15.3 ps (shift) |
+
+Signed off in release 1.2 (the release run, then `signoff run --release`
+on the same databases):
+
+- `paros_slice_south` and `paros_slice_west`: SIGNOFF PASS, and SIGNOFF
+  PASS with `signoff run --release` (28 checks, the lock and the record
+  among them).
+- `paros_pmu`, release 1.1's top as rebuilt: SIGNOFF PASS in the release
+  run (29 checks), with its slices' runs read by the levels check, and
+  SIGNOFF PASS with `signoff run --release` (30 checks, the lock and the
+  record among them), the run that release 1.1 left unfinished.
+- `paros_pmu-eco1`, the ECO'd top: SIGNOFF PASS in the release run (30
+  checks, the frozen check and the patch's goals among them), and SIGNOFF
+  PASS with `signoff run --release` (31 checks, the record among them).
+- Every own check passes on the ECO'd top as on release 1.1's: flat timing
+  in both modes at SS and FF, the top's clock table, scan shift through all
+  20 chains with the two new flops on chain 16, the four-state simulation
+  on the patched RTL and on the ECO'd netlist, and the gated-flop and SLVT
+  shares. `make release-rebuilt` finds release 1.1's netlists, layouts and
+  parasitics equal to their hashes. The [clock table](doc/clock_table.rst)
+  stays that of release 1.1; the ECO'd top's own table (`make eco-timing`)
+  reads a prof_clk insertion of 447.3 ps and a skew of 94.5 ps, against
+  447.1 and 94.6 ps.
+- The hand-off (`make handoff`): the slices of release 1.1 and the ECO'd
+  top, GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF and the
+  constraints of both modes, each read back by its own check (every
+  clock-to-output table within 0.01 ps of the routed timing).
+
+Figures of the two tops from their sign-off in the release run:
+
+| Figure | Release 1.1 top (`paros_pmu`) | ECO'd top (`paros_pmu-eco1`) |
+|---|---|---|
+| Sign-off setup slack, func at SS | +33.7 ps | +33.3 ps |
+| Sign-off hold slack, func at SS | +18.2 ps | +17.9 ps |
+| Sign-off setup slack, func at TT | +203.1 ps | +202.2 ps |
+| Sign-off hold slack, func at TT | +14.7 ps | +14.6 ps |
+| Sign-off setup slack, func at FF | +292.2 ps | +291.9 ps |
+| Sign-off hold slack, func at FF | +7.1 ps | +7.3 ps |
+| Sign-off setup slack, shift at SS | +487.8 ps | +465.2 ps |
+| Sign-off hold slack, shift at SS | +15.3 ps | +15.4 ps |
+| Sign-off setup slack, shift at TT | +525.5 ps | +510.3 ps |
+| Sign-off hold slack, shift at TT | +4.7 ps | +4.7 ps |
+| Sign-off setup slack, shift at FF | +536.7 ps | +533.5 ps |
+| Sign-off hold slack, shift at FF | +0.7 ps | +0.7 ps |
+| Placed cells | 23,397 | 23,576 |
+| Cell area | 2,955.2 um2 | 2,971.0 um2 |
+| Power over the workload (TT) | 111.1 mW | 111.1 mW |
+| Leakage | 1.603 mW | 1.604 mW |
+| Static IR drop | 2.06% | 2.06% |
+| Wire length | 273,572 um | 277,183 um |
+| DRC violations | 0 | 0 |
+| Mutants caught (general, control) | 93.3%, 95.0% | 93.3%, 95.0% |
+
+Open: nothing is listed in signoff/pending. The release run did not start
+from an empty build folder (see above), and the weaknesses below stand.
+
 ## Release 1.1
 
-The release run is `make signoff SIGNOFF_FLAGS=--record` in a clean clone
+The release run of release 1.1 is `make signoff SIGNOFF_FLAGS=--record` in a clean clone
 with an empty `build/`, at commit 8b43369 (recorded in
 [runs/release.rst](runs/release.rst)). Its figures are in the table above,
 in runs/signoff.csv and in the [clock table](doc/clock_table.rst). Both
@@ -92,7 +199,9 @@ The slices' own shift constraints keep the check: with the exception there
 as well, the rebuilt slices missed setup on their event inputs at SS by 0.3
 and 2.6 ps (runs/release.rst).
 
-Known weaknesses:
+## Known weaknesses
+
+These hold for release 1.2 as for release 1.1; the ECO changes none of them.
 
 - The slices' event inputs have almost no window: each needs about 33 ps
   of delay at FF and may take at most about 90 ps at SS, and the kit's
@@ -103,17 +212,45 @@ Known weaknesses:
   the slices (runs/release.rst). Pre-placing delay cells with a lower SS/FF
   ratio on the event inputs, or clocking the capture tiles at the budget's
   reference, is the next step.
+- The quadrant inputs pay for counting their budget from the `ev_clk{q}`
+  edge at the top's pin. The slices' capture flops see that edge about
+  300 ps later, so every one of the 1,104 inputs is delayed until hold is
+  met. In the release 1.1 rebuild (commit 3b90b49) the top holds 6,598 SLVT
+  `HB4` cells on these paths, five or six per input: 28.2% of the top's
+  23,397 cells and 71.8% of its 9,189 SLVT cells. Inside the slices, hold
+  repair added 792 buffers on the event inputs of the south outline and 557
+  on the west outline, 2.8% and 2.0% of their cells, of which 545 and 364 are
+  SLVT (38.6% and 31.7% of each slice's SLVT cells). Over the top and the
+  four slices that makes 9,296 cells, which include 8,416 of the design's
+  14,311 SLVT cells (58.8%). Over the sign-off workload (19.8 us at TT) the
+  top's delay cells draw 0.29 mW, 5.3% of the power of the top's own cells,
+  38% of their leakage and 0.26% of the top's 111.1 mW; the event-input
+  buffers draw 0.07 mW in a south slice and 0.03 mW in a west slice. A chip
+  that balances the quadrant's launching registers against the slices'
+  registers instead misses setup at SS on every quadrant input, by up to
+  143.8 ps (`make flat-timing-quadrant-mean`,
+  [runs/quadrant_reference.rst](runs/quadrant_reference.rst)); the
+  integration notes say which balance the budget was signed off for.
 - Other thin hold margins: +0.7 ps at the top (shift, FF) and +0.9 ps in
   flat func timing at FF, both on the top's own paths (the AHB read data
   and slice 0's sample data into the histogram lane).
 - prof_clk skew is 94.6 ps against 100. The histogram banks' SRAM branch
   reads about 55 ps later after routing than when the tree was balanced on
   the placement's wire estimate.
-- Two mutants survive the sign-off's mutation check: the merge's inverted
-  `|taken` and the sampler region's gate enable stuck at 1. Both are caught
-  by the probe bench (`make bench-probes`, in CI), which the sign-off's
-  bench does not run. The histogram lane's `!flush` stuck at 1 is
-  equivalent.
+- Mutants that survive the sign-off's mutation check in the release run of
+  release 1.2 (commit 55e2615), each level's draw of 30 general and 20
+  control mutants:
+
+  | Level | Mutant | State |
+  |---|---|---|
+  | both slices | the sampler region's gate enable stuck at 1 (`enable \| test_enable`, rtl/common/paros_clock_gate.sv, line 15) | equivalent by reasoning, not by the sign-off's proof: the gate then stays open where it would close, every flop behind it holds its value while closed except the sampler's tick copy, which is read only on an issue or return, whose edges are open in both designs; the probe bench (`make bench-probes`) sees it inside the design |
+  | both slices | `!staged` stuck at 0 in the feed (`!staged \| send`, rtl/slice/paros_slice_feed.sv, line 116) | not killed and not shown equivalent: it moves the first record of a drain that restarts over a record still waiting at the port by one prof_clk cycle, with the same content and order; the interface gives no latency from a capture to the first record, and the change stays within the range the design itself shows, so no check written from the document can catch it |
+  | `paros_pmu` and `paros_pmu-eco1` | the merge's `\|taken` inverted (rtl/top/paros_merge.sv, line 47) | not killed: the first record after an idle gap then waits one cycle, which the top's ports show only as timing that the interface leaves free; the probe bench catches it |
+  | `paros_pmu` and `paros_pmu-eco1` | slice 3's sampler region enable stuck at 1 (rtl/slice/paros_slice_region.sv, line 13) | the slices' gate-enable survivor above, seen from the top: equivalent by the same reasoning, caught by the probe bench |
+  | `paros_pmu` and `paros_pmu-eco1` | the histogram lane's `!flush` stuck at 1 (rtl/top/paros_histogram_lane.sv, line 79) | listed as equivalent in release 1.1; the sign-off's proof did not decide it, and this release did not examine it again |
+- The slices' `tick_now[19]` stuck at 1, a survivor of release 1.1, is
+  killed in release 1.2 by the corners run's issue and return across tick
+  2^19.
 - The slices' Liberty views are scalar and built with an ideal input edge,
   so they read the quadrant capture 13.7 ps earlier than the slice's own
   timing, and they count the output load twice (up to 12 ps pessimistic at
@@ -126,16 +263,19 @@ Known weaknesses:
 ## Status
 
 Closed: the specification and interface, the reference model and its
-vectors, the RTL (frozen at commit f7d6038), the testbench with coverage of
-100% of lines and 99.8% of branches, the slice bench and the probe bench,
-the constraints for both modes with a written reason for every exception,
-both slice outlines and the top (SIGNOFF PASS in the release run), flat
-timing across the hierarchy in both modes, the hand-off views, the
-per-region clock table, the scan chains and their shift simulation, the
-synchronizer proof, the gated-flop and SLVT shares and the four-state
-simulation.
+vectors, the RTL of release 1.1 (frozen at commit f7d6038) and the ECO's
+patch, the testbench with coverage of 100% of lines and 99.8% of branches
+and the ECO's patch to it, the slice bench and the probe bench, the
+constraints for both modes with a written reason for every exception, both
+slice outlines, the top, and the ECO'd top with its `[frozen]` check and
+goals, flat timing across the hierarchy in both modes, the hand-off views of
+release 1.2, the per-region clock table, the scan chains and their shift
+simulation, the synchronizer proof, the gated-flop and SLVT shares and the
+four-state simulation.
 
-Open: nothing is listed in signoff/pending. The weaknesses above stand.
+Open: nothing is listed in signoff/pending. The release run of release 1.2
+reused the release 1.1 build's stages instead of starting from an empty
+build folder, and the weaknesses above stand.
 
 ## Using the repository
 
@@ -157,7 +297,12 @@ the floorplan and scan checks with their self-tests, and
 |---|---|
 | `make paros_slice_south-views`, `make paros_slice_west-views` | a slice outline to GDS and its hand-off views, under `build/LEVEL/` |
 | `make top-views top-timing` | the top to GDS, its views, its routed timing and clock table |
-| `make signoff` | every level rebuilt to GDS, `signoff run` at each level and the own checks; the table lands in `build/signoff/summary.txt` |
+| `make signoff` | every level rebuilt to GDS, the ECO on the top, `signoff run` at each level and at `paros_pmu-eco1`, and the own checks; the table lands in `build/signoff/summary.txt` |
+| `make eco` | the ECO on release 1.1's routed top, to GDS and views, under `build/paros_pmu_eco1/` |
+| `make eco-timing`, `make flat-timing-eco`, `make eco-checks` | the ECO'd top's routed timing and clock table, flat timing with it, and its scan shift, four-state simulations and gated-flop and SLVT shares |
+| `make eco-frozen-except`, `make eco-frozen-check` | write the `[frozen]` exceptions of `paros_pmu-eco1` from the patch's record, or compare them with a build's patch |
+| `make release-rebuilt` | release 1.1's netlists, layouts and parasitics against their hashes in runs/release_1_1.sha256 |
+| `make flat-timing-quadrant-mean` | flat timing of the mode func with the quadrant budget counted from the slices' register mean; reports the quadrant inputs' slack and fails only when it cannot run |
 | `make signoff-selftest` | each own check on its bad input |
 | `make flat-timing` | flat timing across the hierarchy, every mode at SS and FF |
 | `make scan-shift` | the scan shift simulation through every chain |
@@ -165,14 +310,14 @@ the floorplan and scan checks with their self-tests, and
 | `make bench-slice` | the slice bench |
 | `make bench-probes`, `make bench-probes-selftest` | the top bench with the interface probes, and each probe on its planted fault |
 | `make sync-proof`, `make sync-proof-selftest` | the netlist trace behind the shift-mode hold exceptions on the slices' synchronizers and epoch pins, and its planted faults |
-| `make handoff` | every level's hand-off views under `build/handoff/`, read back by `scripts/check_views.py` |
+| `make handoff` | the release 1.2 hand-off under `build/handoff/` (the slices of release 1.1 and the ECO'd top), each view read back by `scripts/check_views.py` |
 | `make clock-table-doc` | doc/clock_table.rst from the routed databases |
 | `make checks` | the four-state simulation, gated-flop share and SLVT share |
 | `make ci` | the landing checks |
 
 `make signoff` runs the steps side by side where they are independent: the
-two slices, then the top's build beside the slices' sign-off, then the
-top's sign-off beside the own checks. From a clean checkout it took 2 h
+two slices, then the top's build and its ECO beside the slices' sign-off,
+then the sign-off of the top and of the ECO'd top beside the own checks. From a clean checkout it took 2 h
 36 min on 15 cores in release 1.0, and 3 h 10 min in release 1.1 with other
 runs beside it (runs/release.rst).
 
