@@ -47,10 +47,12 @@ How the ECO is built
 5. ``eco-final`` fills, extracts, streams the GDS and draws the picture below,
    and ``eco-views`` writes the top's views, as the top's own stages do.
 
-The incremental global router gave no guides to 106 of the rerouted nets,
-whose pins all sit in one gcell, and the detailed router left them open
-(FLW-0021 on the first attempt). The place stage now gives each such net a
-guide of its own box on M1 to M3 before detailed routing.
+The incremental global router gives no guides to a rerouted net whose
+pins all sit in one gcell, and the detailed router then leaves it open. In
+a trial on a test build of the top, 75 such nets stayed unrouted and the
+stage stopped (FLW-0021). The place stage now gives each such net a guide
+of its own box on M1 to M3 before detailed routing; in the release run
+that was 106 nets.
 
 Figures
 -------
