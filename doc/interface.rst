@@ -284,6 +284,14 @@ that the counter holds just before edge 5.
 After a capture the slice sends C records of that epoch in counter order,
 one per prof_clk cycle while ``rec_ready`` is high. If a new capture arrives
 during a slice's drain, the slice restarts with the new epoch at counter 0.
+The slice reads its next record from the shadows while a record waits at the
+port, also when the next record is the first of a new drain. So a waiting
+record costs the one behind it no cycle: when the top takes a record 16 or
+more prof_clk cycles after the epoch last changed at the slice's ``epoch``
+port (with both clocks at their periods in this document), and the slice has
+another record to send, its ``rec_valid`` is high again in the next cycle
+with that record. This holds whether the waiting record belongs to the same
+drain or to the drain that the capture ended or restarted.
 
 The top takes records from the four slices round-robin, one record per
 prof_clk cycle, and writes each into the snapshot banks whatever

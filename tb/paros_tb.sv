@@ -3201,6 +3201,84 @@ module paros_tb;
     if (again < latency - 15.0 || again > latency + 15.0) fail("epoch: the interval timer did not restart from its start after CTRL.run was cleared");
   endtask
 
+  // Poll EPOCH until it moves past the given epoch, and return the start of the read that
+  // first showed the new one. The change lies within one read of that time.
+  task automatic wait_epoch_change(input int old_epoch, input real timeout_ns, output int epoch, output real change);
+    logic [31:0] data;
+    real limit = $realtime + timeout_ns;
+    real read_start = $realtime;
+    epoch = old_epoch;
+    while (epoch == old_epoch && $realtime < limit) begin
+      read_start = $realtime;
+      read_reg(REG_EPOCH, data);
+      epoch = int'(data[8:0]);
+    end
+    change = read_start;
+    if (epoch == old_epoch) begin
+      fail($sformatf("epoch: EPOCH stayed at %0d for %0.0f ns", old_epoch, timeout_ns));
+      epoch = -1;
+    end
+  endtask
+
+  // Stop ev_clk0 so that slice 0 misses epoch E, and start it again 40 cycles before
+  // E + 1, after the drain of E has timed out. Slice 0 then drains E late, and the top
+  // must discard those records and take E + 1 whole from every slice.
+  task automatic late_drain_check();
+    int interval = 200;
+    int first;
+    int index;
+    int present;
+    int epoch;
+    int late_epoch;
+    int next_epoch;
+    real change;
+    logic [31:0] data;
+
+    note("epoch: slice 0 drains a missed epoch after the top timed it out");
+    wait_drain_idle();
+    read_reg(REG_EPOCH, data);
+    epoch = int'(data[8:0]);
+    write_reg(REG_INTERVAL, interval);
+    write_reg(REG_DRAIN_TIMEOUT, 128);
+    first = segment_epoch.size();
+    write_reg(REG_CTRL, CTRL_RUN | CTRL_TRACE);
+
+    // Stop ev_clk0 after one capture
+    wait_epoch_change(epoch, 3.0 * real'(interval) * prof_period, epoch, change);
+    if (epoch < 0) return;
+    #(100.0 * prof_period - ($realtime - change));
+    ev_running[0] = 1'b0;
+    wait_epoch_change(epoch, 2.0 * real'(interval) * prof_period, late_epoch, change);
+    if (late_epoch < 0) return;
+
+    // Restart it 40 cycles before the next epoch
+    #(real'(interval - 40) * prof_period - ($realtime - change));
+    ev_running[0] = 1'b1;
+    note($sformatf("epoch: ev_clk0 restarted %0.1f ns after EPOCH showed %0d", $realtime - change, late_epoch));
+    wait_epoch_change(late_epoch, 2.0 * real'(interval) * prof_period, next_epoch, change);
+    if (next_epoch < 0) return;
+
+    // Expect E without slice 0 and E + 1 whole
+    wait_snapshot(first, late_epoch, 3 * counters, 10.0, index);
+    if (index >= 0) begin
+      present = check_snapshot(index, 1'b0, 1'b0, $sformatf("epoch %0d with ev_clk0 stopped", late_epoch));
+      if (present != 4'b1110) fail($sformatf("epoch %0d with ev_clk0 stopped sent slices 0x%0h", late_epoch, present));
+    end
+    wait_snapshot(first, next_epoch, snapshot_records, 4.0 * real'(interval), index);
+    if (index >= 0) begin
+      present = check_snapshot(index, 1'b0, 1'b0, $sformatf("epoch %0d after a late drain", next_epoch));
+      if (present != 4'hF) fail($sformatf("epoch %0d after a late drain sent slices 0x%0h", next_epoch, present));
+    end
+
+    // Stop the timer and read the status of both
+    write_reg(REG_CTRL, CTRL_TRACE);
+    wait_drain_idle();
+    expect_reg(REG_SNAP_STATUS + 16'(4 * ((late_epoch - 1) % slots)), STATUS_FIELDS, status_word(late_epoch, 4'b0001),
+               $sformatf("SNAP_STATUS of epoch %0d with ev_clk0 stopped", late_epoch));
+    expect_reg(REG_SNAP_STATUS + 16'(4 * ((next_epoch - 1) % slots)), STATUS_FIELDS, status_word(next_epoch, 4'b0000),
+               $sformatf("SNAP_STATUS of epoch %0d after a late drain", next_epoch));
+  endtask
+
   task automatic test_epoch();
     int interval = 300;
     real run_time;
@@ -3321,6 +3399,7 @@ module paros_tb;
     end
     write_reg(REG_CTRL, CTRL_TRACE);
     timer_hold_check();
+    late_drain_check();
   endtask
 
   // Run scanmode

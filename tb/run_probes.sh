@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 out=${BUILD:-build}/bench_probes
 threads=${THREADS:-4}
-runs=(ring corners)
+runs=(ring corners epoch)
 mkdir -p "$out"
 
 # List the design's sources under a root, models of the macros first
@@ -53,7 +53,7 @@ judge() {
     grep -E 'ERROR|BENCH' "$log" | head -10
     verdict=fail
   fi
-  for item in "link owner_takes" "link other_takes" "sampler idle_edges"; do
+  for item in "link owner_takes" "link other_takes" "feed takes" "sampler idle_edges"; do
     local value
     value=$(figure "$log" $item)
     if [[ -z "$value" || "$value" -eq 0 ]]; then
@@ -71,6 +71,14 @@ judge() {
     meetings=$(figure "$log" banks ahb_writer_reader)
     if [[ -z "$meetings" || "$meetings" -eq 0 ]]; then
       echo "probes: corners had no cycle in which AHB, the writer and the reader wanted one bank"
+      verdict=fail
+    fi
+  fi
+  if [[ "$test" == epoch ]]; then
+    local across
+    across=$(figure "$log" feed across)
+    if [[ -z "$across" || "$across" -eq 0 ]]; then
+      echo "probes: epoch took no record of slice 0 across a capture"
       verdict=fail
     fi
   fi
@@ -102,6 +110,9 @@ plant() {
 
 if [[ "${1:-}" == --selftest ]]; then
   status=0
+
+  # Share the threads among the four builds that run at once
+  threads=$(( threads >= 4 ? threads / 4 : 1 ))
   plant bank_busy rtl/top/paros_access.sv \
     '/assign bank_busy\[0\]/s/|| state == ACCESS_BANK ||/|| !(state == ACCESS_BANK) ||/' \
     corners 'quiet bank read' &
@@ -114,7 +125,11 @@ if [[ "${1:-}" == --selftest ]]; then
     '/u_region_sampler/,/gated_clk/s/\.request   (.*)/.request   (1'"'"'b1)/' \
     ring 'sampler clock ran while the sampler was idle' &
   third=$!
-  for job in $first $second $third; do
+  plant feed_stage rtl/slice/paros_slice_feed.sv \
+    's/assign stage = !staged | send;/assign stage = send;/' \
+    epoch 'in the cycle after a take' &
+  fourth=$!
+  for job in $first $second $third $fourth; do
     wait "$job" || status=1
   done
   if [[ $status -eq 0 ]]; then

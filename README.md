@@ -244,10 +244,10 @@ These hold for release 1.2 as for release 1.1; the ECO changes none of them.
   | Level | Mutant | State |
   |---|---|---|
   | both slices | the sampler region's gate enable stuck at 1 (`enable \| test_enable`, rtl/common/paros_clock_gate.sv, line 15) | equivalent by reasoning, not by the sign-off's proof: the gate then stays open where it would close, every flop behind it holds its value while closed except the sampler's tick copy, which is read only on an issue or return, whose edges are open in both designs; the probe bench (`make bench-probes`) sees it inside the design |
-  | both slices | `!staged` stuck at 0 in the feed (`!staged \| send`, rtl/slice/paros_slice_feed.sv, line 116) | not killed and not shown equivalent: it moves the first record of a drain that restarts over a record still waiting at the port by one prof_clk cycle, with the same content and order; the interface gives no latency from a capture to the first record, and the change stays within the range the design itself shows, so no check written from the document can catch it |
+  | both slices | `!staged` stuck at 0 in the feed (`!staged \| send`, rtl/slice/paros_slice_feed.sv, line 116) | not killed by the sign-off's bench, caught by the probe bench: the mutant no longer reads a drain's next record from the shadows while a record waits at the port, so a record taken after a restart is followed by an idle cycle. The interface document (Snapshots) now states the rule that it breaks, and the probe bench checks it at every take at each slice's ports and holds slice 0's `rec_ready` low across a restart in its epoch run (`make bench-probes`; its self-test plants this mutant and sees the epoch run fail). The sign-off's bench may use only the top's ports, and in the top the merge takes a waiting record within three cycles, before the rule applies, so no run of that bench can reach the case; its epoch run now drives the late drain that the probe stalls, and checks the snapshots at the ports |
   | `paros_pmu` and `paros_pmu-eco1` | the merge's `\|taken` inverted (rtl/top/paros_merge.sv, line 47) | not killed: the first record after an idle gap then waits one cycle, which the top's ports show only as timing that the interface leaves free; the probe bench catches it |
   | `paros_pmu` and `paros_pmu-eco1` | slice 3's sampler region enable stuck at 1 (rtl/slice/paros_slice_region.sv, line 13) | the slices' gate-enable survivor above, seen from the top: equivalent by the same reasoning, caught by the probe bench |
-  | `paros_pmu` and `paros_pmu-eco1` | the histogram lane's `!flush` stuck at 1 (rtl/top/paros_histogram_lane.sv, line 79) | listed as equivalent in release 1.1; the sign-off's proof did not decide it, and this release did not examine it again |
+  | `paros_pmu` and `paros_pmu-eco1` | the histogram lane's `!flush` stuck at 1 (rtl/top/paros_histogram_lane.sv, line 79) | equivalent by reasoning, not by the sign-off's proof (which did not decide it): `flush` is the histogram's clear, which starts at least 128 cycles of clearing in the next cycle. The mutant lets one sample that the clear meets in the bin stage reach the count stage, but its bank write falls in the clearing window, where the write port writes zero at the clear address; no sample is taken while clearing, so the forwarding registers that it touches are written again before any sample reads them; and the lane's `busy` is masked by the histogram's `clearing` in the same cycles |
 - The slices' `tick_now[19]` stuck at 1, a survivor of release 1.1, is
   killed in release 1.2 by the corners run's issue and return across tick
   2^19.
