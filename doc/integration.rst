@@ -629,7 +629,8 @@ views with ``ev_clk`` moved to the inner edge, 25 ps added to every
 clock-to-output table at SS and the shift constraints left out.
 
 On the databases of release 1.2 (the slices of release 1.1 and the ECO'd
-top, with ``make handoff`` at commit 55e2615), every level passed. The worst
+top, with ``make handoff`` at commit 55e2615, and again in the build folder
+of the release run at commit 3b347c7), every level passed. The worst
 clock-to-output difference was below 0.01 ps at every corner, as it should
 be, since each table is set onto those arrivals. The comparison guards
 against a view written from another database, corner or clock driver.

@@ -57,8 +57,13 @@ that was 106 nets.
 Figures
 -------
 
-From the ECO in the release run (commit 55e2615), on the top of release
-1.1 as rebuilt at commit 3b90b49.
+From the ECO in the earlier run of release 1.2 (commit 55e2615), on the
+top of release 1.1 as rebuilt at commit 3b90b49. The release run (commit
+3b347c7, from an empty build folder) gave the same patched netlist and the
+same figures (286 cells added, 107 removed, 0 resized, 0 moved, 830 nets
+rerouted, the same sign-off slacks), on a top whose power grid differs from
+that rebuild's in one strap segment (runs/release.rst, Release 1.1 not
+rebuilt bit for bit).
 
 .. list-table::
    :header-rows: 1

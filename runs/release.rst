@@ -2,6 +2,150 @@ Release 1.2 run
 ===============
 
 The release run of release 1.2 is one ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone at commit 3b347c7 with an empty
+``build/`` folder, started at 14:26:12 UTC on 2026-12-26 and finished at
+16:54:34 UTC (2 h 28 min), at 4 threads a flow step, 4 threads a slice
+sign-off and 6 for each of the top's two sign-offs. It built both slices,
+the top of release 1.1 and the ECO from nothing, and signed off all four
+configurations. The clone lay beside the folder that holds the locked
+limits, so the lock check compared them at every level. A first attempt at
+commit 3c9edad, started at 13:59:23 UTC, was stopped during the slices'
+routing when the probe bench gained the feed check of 3b347c7, so that the
+release run would carry it.
+
+The summary table of the run::
+
+  build-south        PASS           build/paros_slice_south/views/paros_slice_south.gds
+  build-west         PASS           build/paros_slice_west/views/paros_slice_west.gds
+  build-top          PASS           build/paros_pmu/views/paros_pmu.gds
+  lef-top            PASS           all passed
+  floorplan-top      PASS           all passed
+  release-rebuilt    FAIL           2 of 9 files differ from release 1.1
+  build-eco          PASS           build/paros_pmu_eco1/views/paros_pmu.gds
+  paros_slice_south  PASS           27 passed
+  paros_slice_west   PASS           27 passed
+  paros_pmu          PASS           29 passed
+  paros_pmu-eco1     PASS           30 passed
+  clock-table-south  PASS           ev_clk 272.1 ps, skew 37.3 ps; prof_clk 182.2 ps, skew 20.4 ps; enable slack at least 523.1 ps
+  clock-table-west   PASS           ev_clk 257.0 ps, skew 31.0 ps; prof_clk 162.1 ps, skew 7.6 ps; enable slack at least 470.4 ps
+  clock-table-top    PASS           prof_clk 447.1 ps, skew 94.6 ps; ev_clk at most 330.2 ps; enable slack at least 541.1 ps
+  flat-timing        PASS           setup 12.7 ps (func SS), hold 0.7 ps (shift FF)
+  sync-proof         PASS           in paros_slice_south and paros_slice_west
+  gated-share        PASS           85.5% of flops behind a regional gate, at least 85%
+  vt-share           PASS           10.6% of cells are SLVT, at most 28%
+  clock-slew         n/a            no SDC sets a clock-path slew limit
+  xprop              PASS           no control output unknown after reset
+  xprop-netlist      PASS           no control output unknown after reset; scan_out unknown in 871 of 871 samples, a test output
+  scan-shift         PASS           SCAN SHIFT PASS (paros_slice_south PASS, paros_slice_west PASS, paros_pmu PASS, 281 s)
+  clock-table-eco    PASS           prof_clk 447.3 ps, skew 94.5 ps; ev_clk at most 330.2 ps; enable slack at least 540.6 ps
+  flat-timing-eco    PASS           setup 12.7 ps (func SS), hold 0.7 ps (shift FF)
+  gated-share-eco    PASS           85.5% of flops behind a regional gate, at least 85%
+  vt-share-eco       PASS           10.6% of cells are SLVT, at most 28%
+  xprop-eco          PASS           no control output unknown after reset
+  xprop-netlist-eco  PASS           no control output unknown after reset; scan_out unknown in 871 of 871 samples, a test output
+  scan-shift-eco     PASS           SCAN SHIFT PASS (paros_slice_south PASS, paros_slice_west PASS, paros_pmu_eco1 PASS, 352 s)
+
+  signoff: 29 rows: 27 passed, 1 failed, 0 not run, 0 open and listed in signoff/pending, 1 not applicable
+  signoff: FAIL, the design is not signed off
+
+Step times: the south slice's build 3,527 s and the west slice's 2,305 s
+side by side, their sign-offs 849 and 823 s beside the top's build (2,117
+s) and the ECO (859 s), then the two tops' sign-offs (2,388 and 2,366 s)
+beside the own checks.
+
+SIGNOFF PASS at all four configurations, with the figures of the earlier
+run below: runs/signoff.csv came out unchanged at every level, and the
+ECO's figures are the same (286 cells added, 107 removed, 0 resized, 0
+moved, 830 nets rerouted, the same patched netlist). Every own check passes
+on both tops. The one failure is the check that release 1.1 is rebuilt bit
+for bit.
+
+``signoff run --release`` on the same databases, each in a folder of its
+own, the slices' beside the top's build and the tops' after the run, at the
+same thread counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+   * - ``paros_slice_south``
+     - SIGNOFF PASS, 28 passed, the lock and the record among them (15:43 to 15:57 UTC)
+   * - ``paros_slice_west``
+     - SIGNOFF PASS, 28 passed, the lock and the record among them (15:43 to 15:57 UTC)
+   * - ``paros_pmu``
+     - SIGNOFF PASS, 30 passed, the lock and the record among them (16:55 to 17:32 UTC)
+   * - ``paros_pmu-eco1``
+     - SIGNOFF PASS, 31 passed, the lock and the record among them (16:55 to 17:33 UTC)
+
+``make handoff`` in the same build folder after the run wrote the release
+1.2 hand-off (the slices and the ECO'd top) and read every view back: each
+clock-to-output table within 0.01 ps of the routed timing at SS, TT and FF.
+
+Release 1.1 not rebuilt bit for bit
+-----------------------------------
+
+``make release-rebuilt`` compares the build with the hashes of the release
+1.1 rebuild at 3b90b49 (runs/release_1_1.sha256)::
+
+  release_hashes: same  paros_slice_south/6_final.v
+  release_hashes: same  paros_slice_south/6_final.def
+  release_hashes: same  paros_slice_south/6_final.spef
+  release_hashes: same  paros_slice_west/6_final.v
+  release_hashes: same  paros_slice_west/6_final.def
+  release_hashes: same  paros_slice_west/6_final.spef
+  release_hashes: same  paros_pmu/6_final.v
+  release_hashes: DIFFERS  paros_pmu/6_final.def
+  release_hashes: DIFFERS  paros_pmu/6_final.spef
+  release_hashes: FAIL 2 of 9 files differ from release 1.1
+
+The top's first stage output that differs is its power grid (3_pdn.odb).
+The floorplan before it is identical byte for byte, and the stage's
+inputs (the floorplan, flow/platform.tcl, flow/top/setup.tcl,
+flow/top/backend.tcl and flow/top/pdn.tcl) have the same content, so its
+content key is the same in both builds. pdngen placed one segment of a VSS
+M5 strap of the core grid, where the strap steps aside into the channel
+between histogram lane 3's register file and bank 0 of group A, two M5
+tracks (96 nm) further east; with it move its vias to the rails and the
+ends of three M6 straps. Written as DEF, release 1.1's grid against this
+build's::
+
+  <       NEW M5 120 + SHAPE STRIPE ( 165036 86377 ) ( 165036 120983 )
+  >       NEW M5 120 + SHAPE STRIPE ( 165132 86377 ) ( 165132 120983 )
+  <       NEW M6 288 + SHAPE STRIPE ( 164976 111240 ) ( 165536 111240 )
+  >       NEW M6 288 + SHAPE STRIPE ( 164992 111240 ) ( 165536 111240 )
+
+Every later stage follows from it: the placement is the same, and the
+detailed router took a different path for 6 of the top's 25,854 signal
+nets near that strap (net3875, three of group A's data bits and two read
+data bits of its banks), which changes the parasitics. The netlists, the
+sign-off figures, the clock tables and flat timing are the same.
+
+The power grid stage was run again on this build's floorplan 18 times, at
+1, 4 and 8 threads, with address randomization off, under glibc allocator
+settings that move the heap (no thread cache, a large mmap threshold, one
+arena), four at once on a loaded machine, with an unlimited stack, with and
+without the slices' timing views, from both clones' folders and under
+strace: each gave this build's grid, byte for byte. strace shows no input
+beyond the listed files, the kit's Liberty files and the system's
+libraries, none of which changed on the machine between the two builds.
+The grid of release 1.1, as built at 3b90b49 on the same machine and
+tool binaries five hours earlier, could not be made again. The cause is
+not found; a pdngen result that changed without a change of input is
+reported for OpenROAD (issue 9462 of its tracker, closed without a
+reproduction).
+
+What follows for release 1.2: the ECO was built on this build's top, and
+its frozen check compares against it, so the ECO's own figures and
+sign-off stand. The base it patched differs from release 1.1's as built at
+3b90b49 in that strap and those 6 nets; a patch made for release 1.1's
+masks would be made on its archived routed database, which the repository
+does not hold (databases are not committed).
+
+Release 1.2, earlier run on the release 1.1 rebuild
+===================================================
+
+An earlier run of release 1.2 was one ``make signoff
 SIGNOFF_FLAGS=--record`` at commit 55e2615, started at 11:45:08 UTC on
 2026-12-26 and finished at 12:47:05 UTC (1 h 02 min), at 4 threads a flow
 step, 4 threads a slice sign-off and 6 for each of the top's two sign-offs.

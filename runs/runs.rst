@@ -316,7 +316,7 @@ with ideal clocks until the clock tree is built; hold is at FF once it is.
      - 0 router markers
      - 286 cells added, 107 removed
      - eco1.rst
-   * - release run 1.2, make signoff on the release 1.1 rebuild's build folder
+   * - earlier run of release 1.2, make signoff on the release 1.1 rebuild's build folder
      - 55e2615
      - all three and paros_pmu-eco1
      - sign-off, SIGNOFF PASS at all four, every own check passes on both tops
@@ -327,3 +327,14 @@ with ideal clocks until the clock tree is built; hold is at FF once it is.
      - 0 router markers, drc and lvs pass
      - 2,971 um2 of cells at the ECO'd top
      - release.rst, eco1.rst, runs/signoff.csv
+   * - release run 1.2, make signoff in a clean clone with an empty build folder
+     - 3b347c7
+     - all three and paros_pmu-eco1
+     - sign-off, SIGNOFF PASS at all four, every own check passes on both tops but make release-rebuilt, which fails on the top's layout and parasitics (one VSS M5 strap segment of the power grid 96 nm apart, 6 nets routed around it)
+     - +33.3 ECO'd top, +33.7 top, +0.18 south, +4.53 west (sign-off); flat +12.7 (func SS)
+     - 0
+     - +0.7 ECO'd top and top, +0.17 south, +0.78 west (sign-off); flat +0.7 (shift FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 2,971 um2 of cells at the ECO'd top
+     - release.rst, runs/signoff.csv unchanged

@@ -23,9 +23,10 @@ Each figure names the run that produced it. Figures marked R come from the
 release run of release 1.1 (`make signoff` in a clean checkout at commit
 8b43369, recorded in [runs/release.rst](runs/release.rst)), and the release
 1.1 rebuild at commit 3b90b49 gave the same figures. Figures marked R2 come
-from the release run of release 1.2 (`make signoff` at commit 55e2615), and
-the rows headed "ECO'd top" give the top of release 1.2 where its figures
-differ. The runs behind the others are in [runs/](runs/runs.rst), and the
+from the release run of release 1.2 (`make signoff` in a clean checkout at
+commit 3b347c7 with an empty build folder), which gave the same figures as
+release 1.1 at every level, and the rows headed "ECO'd top" give the top of
+release 1.2 where its figures differ. The runs behind the others are in [runs/](runs/runs.rst), and the
 sign-off figures of the passing runs in runs/signoff.csv.
 
 | Target | Limit | Measured | Level | Run |
@@ -73,15 +74,18 @@ SRAMs' typical-only Liberty view are estimates.
 
 ## Release 1.2
 
-The release run is `make signoff SIGNOFF_FLAGS=--record` at commit 55e2615
-(recorded in [runs/release.rst](runs/release.rst)), in the build folder of
-a clean-checkout build of release 1.1 at commit 3b90b49 that started with
-an empty `build/`. The stages of release 1.1 are keyed on the content of
-their inputs, which the ECO leaves alone, so they were found up to date and
-not redone; the ECO's stages and every sign-off ran at 55e2615. The release
-1.1 build gave the same sign-off figures as release 1.1 (runs/signoff.csv
-came out unchanged), and `make release-rebuilt` holds any later build to the
-hashes of its netlists, layouts and parasitics (runs/release_1_1.sha256).
+The release run is `make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout at commit 3b347c7 with an empty `build/` folder (recorded in
+[runs/release.rst](runs/release.rst)), 2 h 28 min at the thread counts
+that the Makefile pins. It built both slices, release 1.1's top and the
+ECO from nothing and gave SIGNOFF PASS at all four configurations, with
+runs/signoff.csv unchanged and every own check passing on both tops, except
+one: `make release-rebuilt` found the top's layout and parasitics different
+from the hashes of release 1.1 (runs/release_1_1.sha256). The netlists and
+both slices are the same byte for byte; in the top, pdngen placed one VSS
+M5 strap segment 96 nm away from where it stood in release 1.1's build,
+with the same inputs, and 6 signal nets route differently around it. The
+sign-off figures are the same. See "Open" below.
 
 What changed:
 
@@ -99,6 +103,11 @@ What changed:
   `paros_pmu-eco1`), includes the top's locked limits unchanged and adds a
   `[frozen]` table against release 1.1's routed top and goals on the
   patch's size.
+- The interface document (Snapshots) now states that a slice reads its
+  next record from the shadows while a record waits at its port, also
+  across a restart, so that a waiting record costs the next one no cycle.
+  Release 1.1 already behaves so; the probe bench checks it at every take
+  and kills the feed's `!staged` survivor with it (see Known weaknesses).
 
 <img src="runs/paros_pmu_eco1_patch.png" width="320" alt="The ECO'd top with the patch's cells marked">
 
@@ -112,7 +121,7 @@ What changed:
 | Paths through the patch | no negative slack | setup +122.6 ps, hold +15.3 ps (func); setup +465.2 ps, hold +15.3 ps (shift) |
 
 Signed off in release 1.2 (the release run, then `signoff run --release`
-on the same databases):
+on the same databases, each in a folder of its own):
 
 - `paros_slice_south` and `paros_slice_west`: SIGNOFF PASS, and SIGNOFF
   PASS with `signoff run --release` (28 checks, the lock and the record
@@ -128,15 +137,17 @@ on the same databases):
   in both modes at SS and FF, the top's clock table, scan shift through all
   20 chains with the two new flops on chain 16, the four-state simulation
   on the patched RTL and on the ECO'd netlist, and the gated-flop and SLVT
-  shares. `make release-rebuilt` finds release 1.1's netlists, layouts and
-  parasitics equal to their hashes. The [clock table](doc/clock_table.rst)
+  shares. `make release-rebuilt` does not pass: it finds the netlists and
+  the slices equal to release 1.1's hashes, and the top's layout and
+  parasitics not (see Open). The [clock table](doc/clock_table.rst)
   stays that of release 1.1; the ECO'd top's own table (`make eco-timing`)
   reads a prof_clk insertion of 447.3 ps and a skew of 94.5 ps, against
   447.1 and 94.6 ps.
-- The hand-off (`make handoff`): the slices of release 1.1 and the ECO'd
-  top, GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF and the
-  constraints of both modes, each read back by its own check (every
-  clock-to-output table within 0.01 ps of the routed timing).
+- The hand-off (`make handoff`, run in the release run's build folder
+  after it): the slices of release 1.1 and the ECO'd top, GDS, LEF,
+  netlist, SPEF, Liberty at SS, TT and FF and the constraints of both
+  modes, each read back by its own check (every clock-to-output table
+  within 0.01 ps of the routed timing).
 
 Figures of the two tops from their sign-off in the release run:
 
@@ -163,8 +174,18 @@ Figures of the two tops from their sign-off in the release run:
 | DRC violations | 0 | 0 |
 | Mutants caught (general, control) | 93.3%, 95.0% | 93.3%, 95.0% |
 
-Open: nothing is listed in signoff/pending. The release run did not start
-from an empty build folder (see above), and the weaknesses below stand.
+Open:
+
+- Release 1.1 is not rebuilt bit for bit in the release run: `make
+  release-rebuilt` fails on the top's `6_final.def` and `6_final.spef` (2
+  of 9 files). The power grid stage (3_pdn) gives a different result from
+  the same floorplan and scripts as in release 1.1's rebuild at 3b90b49 on
+  the same machine and tool binaries; 18 runs of that stage in this
+  session all give the new grid, and the cause is not found
+  ([runs/release.rst](runs/release.rst), Release 1.1 not rebuilt bit for
+  bit). The ECO was therefore made and signed off on a top that differs
+  from release 1.1's as built there in one strap segment and 6 routed nets.
+- Nothing is listed in signoff/pending, and the weaknesses below stand.
 
 ## Release 1.1
 
@@ -238,7 +259,7 @@ These hold for release 1.2 as for release 1.1; the ECO changes none of them.
   reads about 55 ps later after routing than when the tree was balanced on
   the placement's wire estimate.
 - Mutants that survive the sign-off's mutation check in the release run of
-  release 1.2 (commit 55e2615), each level's draw of 30 general and 20
+  release 1.2 (commit 3b347c7), each level's draw of 30 general and 20
   control mutants:
 
   | Level | Mutant | State |
@@ -248,6 +269,12 @@ These hold for release 1.2 as for release 1.1; the ECO changes none of them.
   | `paros_pmu` and `paros_pmu-eco1` | the merge's `\|taken` inverted (rtl/top/paros_merge.sv, line 47) | not killed: the first record after an idle gap then waits one cycle, which the top's ports show only as timing that the interface leaves free; the probe bench catches it |
   | `paros_pmu` and `paros_pmu-eco1` | slice 3's sampler region enable stuck at 1 (rtl/slice/paros_slice_region.sv, line 13) | the slices' gate-enable survivor above, seen from the top: equivalent by the same reasoning, caught by the probe bench |
   | `paros_pmu` and `paros_pmu-eco1` | the histogram lane's `!flush` stuck at 1 (rtl/top/paros_histogram_lane.sv, line 79) | equivalent by reasoning, not by the sign-off's proof (which did not decide it): `flush` is the histogram's clear, which starts at least 128 cycles of clearing in the next cycle. The mutant lets one sample that the clear meets in the bin stage reach the count stage, but its bank write falls in the clearing window, where the write port writes zero at the clear address; no sample is taken while clearing, so the forwarding registers that it touches are written again before any sample reads them; and the lane's `busy` is masked by the histogram's `clearing` in the same cycles |
+- The flow's power grid stage is not repeatable over time: from the same
+  inputs, on the same machine and tool binaries, it placed one strap of the
+  top's grid 96 nm apart in release 1.1's rebuild and in the release run of
+  release 1.2, and gave the second result in every run since
+  ([runs/release.rst](runs/release.rst)). `make release-rebuilt` catches
+  it; nothing in the flow keeps it from happening.
 - The slices' `tick_now[19]` stuck at 1, a survivor of release 1.1, is
   killed in release 1.2 by the corners run's issue and return across tick
   2^19.
@@ -273,9 +300,9 @@ release 1.2, the per-region clock table, the scan chains and their shift
 simulation, the synchronizer proof, the gated-flop and SLVT shares and the
 four-state simulation.
 
-Open: nothing is listed in signoff/pending. The release run of release 1.2
-reused the release 1.1 build's stages instead of starting from an empty
-build folder, and the weaknesses above stand.
+Open: nothing is listed in signoff/pending. In the release run of release
+1.2, release 1.1's top was not rebuilt bit for bit (its power grid differs
+in one strap segment, see Release 1.2), and the weaknesses above stand.
 
 ## Using the repository
 
