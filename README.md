@@ -274,7 +274,11 @@ These hold for release 1.2 as for release 1.1; the ECO changes none of them.
   top's grid 96 nm apart in release 1.1's rebuild and in the release run of
   release 1.2, and gave the second result in every run since
   ([runs/release.rst](runs/release.rst)). `make release-rebuilt` catches
-  it; nothing in the flow keeps it from happening.
+  it; nothing in the flow keeps it from happening. `make eco` does not wait
+  for `make release-rebuilt` to pass, so in the release run the ECO patched
+  a base that differs from release 1.1's rebuild in that strap and 6 nets;
+  a patch for release 1.1's masks would be made on its archived routed
+  database, which the repository cannot hold.
 - The slices' `tick_now[19]` stuck at 1, a survivor of release 1.1, is
   killed in release 1.2 by the corners run's issue and return across tick
   2^19.
