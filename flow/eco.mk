@@ -115,6 +115,14 @@ release-rebuilt:
 release-hashes:
 	python3 scripts/release_hashes.py $(RELEASE_MANIFEST) --write
 
+# The top's power grid stage repeated from this build's floorplan at 1, 2,
+# 4, 6 and 8 threads, with and without the slices' Liberty views, each from
+# an empty environment: the MD5 of each grid database, to show whether the
+# stage gives one grid (scripts/pdn_repeat.sh). It judges nothing.
+.PHONY: pdn-repeat
+pdn-repeat:
+	PDN_REPEAT_JOBS=4 scripts/pdn_repeat.sh build/pdn_repeat
+
 # The comparison must fail when one hash differs
 release-rebuilt-test:
 	@mkdir -p $(SIGNOFF_SELFTEST_DIR)

@@ -63,7 +63,10 @@ top of release 1.1 as rebuilt at commit 3b90b49. The release run (commit
 same figures (286 cells added, 107 removed, 0 resized, 0 moved, 830 nets
 rerouted, the same sign-off slacks), on a top whose power grid differs from
 that rebuild's in one strap segment (runs/release.rst, Release 1.1 not
-rebuilt bit for bit).
+rebuilt bit for bit). ``make signoff`` at 3b347c7 in a build folder holding
+release 1.1's grid gave this run's ECO'd top again, its netlist, DEF and
+SPEF equal to this run's (runs/release.rst, make signoff on release 1.1's
+grid).
 
 .. list-table::
    :header-rows: 1

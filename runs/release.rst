@@ -121,26 +121,164 @@ nets near that strap (net3875, three of group A's data bits and two read
 data bits of its banks), which changes the parasitics. The netlists, the
 sign-off figures, the clock tables and flat timing are the same.
 
-The power grid stage was run again on this build's floorplan 18 times, at
-1, 4 and 8 threads, with address randomization off, under glibc allocator
-settings that move the heap (no thread cache, a large mmap threshold, one
-arena), four at once on a loaded machine, with an unlimited stack, with and
-without the slices' timing views, from both clones' folders and under
+The power grid stage was run again on this build's floorplan 18 times in
+the session of the release run, at 1, 4 and 8 threads, with address
+randomization off, under glibc allocator settings that move the heap (no
+thread cache, a large mmap threshold, one arena), four at once on a loaded
+machine, with an unlimited stack, from both clones' folders and under
 strace: each gave this build's grid, byte for byte. strace shows no input
 beyond the listed files, the kit's Liberty files and the system's
 libraries, none of which changed on the machine between the two builds.
-The grid of release 1.1, as built at 3b90b49 on the same machine and
-tool binaries five hours earlier, could not be made again. The cause is
-not found; a pdngen result that changed without a change of input is
-reported for OpenROAD (issue 9462 of its tracker, closed without a
-reproduction).
+That list included runs without the slices' timing views, which gave this
+build's grid too; the runs below show that, without the views, the grid
+depends on the process's environment.
 
-What follows for release 1.2: the ECO was built on this build's top, and
-its frozen check compares against it, so the ECO's own figures and
-sign-off stand. The base it patched differs from release 1.1's as built at
-3b90b49 in that strap and those 6 nets; a patch made for release 1.1's
-masks would be made on its archived routed database, which the repository
-does not hold (databases are not committed).
+Cause: the stage's result depends on the process, not only on its inputs
+-------------------------------------------------------------------------
+
+The stage was run again on 2026-12-26 between 18:20 and 19:30 UTC, on the
+release run's floorplan (identical to the one of release 1.1's rebuild),
+with flow/top/pdn.tcl unchanged, each run in a folder of its own. Its grid
+database came out as one of two files: release 1.1's grid (MD5 f11c18c5)
+or the release run's (MD5 2041982b). Which one depends on things that the
+stage does not read for any shape:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Setting
+     - Grid
+   * - 9 by hand, from the interactive shell of this machine (43
+       environment variables)
+     - 4 threads, ``TOP_SLICE_LIBS`` empty (the slices' Liberty views not
+       read)
+     - release 1.1's, in every run
+   * - 1 by hand, the same command started from another folder
+     - the same, ``OLDPWD`` (a variable that the shell keeps and nothing
+       reads) 14 characters long instead of 25
+     - the release run's
+   * - 4 by hand, the same command with ``OLDPWD`` set on its command line
+     - ``OLDPWD`` of 14 characters (two runs) against 25 characters (two
+       runs), nothing else changed
+     - the release run's at 14, release 1.1's at 25
+   * - 3 by hand
+     - no views, at 1, 2 and 8 threads
+     - the release run's
+   * - 25 by hand, and 2 in the two builds' own folders
+     - the views read, as make reads them, at 1 to 8 threads; with one
+       view, the views in the other order, the fast views; under
+       14 environments (an empty one, up to 40 added variables, a variable
+       of 10 to 5,000 characters, make's own variables); with glibc's
+       AVX-512 and AVX2 code paths masked; under valgrind (no AVX-512)
+     - the release run's, in every run
+   * - 113 by drafts of ``scripts/pdn_repeat.sh`` that kept the shell's
+       environment
+     - 1 to 8 threads with and without the views, 25 of them at 4 threads
+       without the views, with an added variable or ``OLDPWD`` of 1 to
+       4,096 characters
+     - the release run's, in every run
+   * - 96 by ``scripts/pdn_repeat.sh``
+     - an empty environment with only the paths and make's variables, 4
+       threads, with and without the views, ``OLDPWD`` of 1 to 48
+       characters
+     - the release run's, in every run
+   * - 10 by ``scripts/pdn_repeat.sh`` with its default settings (``make
+       pdn-repeat``)
+     - an empty environment, 1, 2, 4, 6 and 8 threads, with and without
+       the views
+     - the release run's, in every run
+
+An environment variable that nothing reads changes the heap's layout as
+the process starts, so the grid follows the memory layout of the run (for
+example an order taken from addresses, or a value read before it was
+written), not the design; pdngen's code path was not traced. With the views
+read, as make runs the stage, every run here gave the release run's grid;
+release 1.1's rebuild at 3b90b49 (09:28 UTC, the same command line in its
+log) gave release 1.1's grid in a process state that cannot be recovered.
+The same stage on the floorplan of an older top build (08:28 UTC) gave
+that build's grid again with the views, and a third grid without them.
+pdngen's output changing with no change of input is reported for OpenROAD
+(issue 9462 of its tracker, closed without a reproduction).
+
+Release 1.1's top rebuilt from its grid
+---------------------------------------
+
+A clone at 3b347c7 with a build folder that held this build's slices, the
+top's synthesis and floorplan, and release 1.1's grid database (from the
+release 1.1 rebuild's folder) as the output of the grid stage, whose
+content key is the same: ``make top-views`` ran every later stage of the
+top from the committed scripts (placement to the views, 18:34 to 19:12
+UTC on 2026-12-26 at 4 threads), and ``make release-rebuilt`` then passed::
+
+  release_hashes: PASS all 9 netlists, layouts and parasitics equal release 1.1's
+
+So every stage of release 1.1's three levels but the top's grid repeats
+byte for byte from the committed files, and the one stage that does not is
+pdngen's. The databases and GDS files carry data that differs from write
+to write and are not compared; the netlists, DEF and SPEF are.
+
+make signoff on release 1.1's grid
+----------------------------------
+
+In the same build folder, ``make signoff`` at 3b347c7 (without
+``--record``, so that each level's figures are compared with
+runs/signoff.csv) ran from 19:26:12 to 20:22:54 UTC on 2026-12-26 at the
+Makefile's thread counts. Every build step found its stage up to date but
+the ECO, which it built on release 1.1's top::
+
+  release-rebuilt    PASS           all 9 netlists, layouts and parasitics equal release 1.1's
+  build-eco          PASS           build/paros_pmu_eco1/views/paros_pmu.gds
+  paros_slice_south  PASS           28 passed
+  paros_slice_west   PASS           28 passed
+  paros_pmu          PASS           30 passed
+  paros_pmu-eco1     PASS           31 passed
+
+  signoff: 29 rows: 28 passed, 0 failed, 0 not run, 0 open and listed in signoff/pending, 1 not applicable
+  signoff: PASS, every level and every own check
+
+The record check passed at every level (19 of 19 figures equal to
+runs/signoff.csv; it is the one check more than in the release run, whose
+``--record`` wrote the figures instead of comparing them), the ECO's goals read the same figures as the release
+run (286 cells added, 107 removed, 0 moved, 0 resized, 830 nets rerouted),
+and every own check gave the release run's figure (flat timing +12.7 ps
+setup at func SS and +0.7 ps hold at shift FF on both tops, the clock
+tables, the shares, scan shift and the four-state simulations). The ECO'd
+top's netlist, DEF and SPEF hash equal to those of the earlier run of
+release 1.2 at 55e2615 on release 1.1's rebuild (below), compared as ``make
+release-rebuilt`` compares files (the lines that carry the date of writing
+left out), so the ECO too repeats from the committed files.
+
+``signoff run --release`` on the same databases, each in a folder of its
+own, then gave SIGNOFF PASS at all four, the lock and the record among the
+checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+   * - ``paros_pmu``
+     - SIGNOFF PASS, 30 passed (20:27 to 21:04 UTC, 6 threads)
+   * - ``paros_pmu-eco1``
+     - SIGNOFF PASS, 31 passed (20:27 to 21:03 UTC, 6 threads)
+   * - ``paros_slice_south``
+     - SIGNOFF PASS, 28 passed (21:03 to 21:17 UTC, 4 threads)
+   * - ``paros_slice_west``
+     - SIGNOFF PASS, 28 passed (21:03 to 21:17 UTC, 4 threads)
+
+``make handoff`` in the same folder (21:07 to 21:15 UTC) wrote the release
+1.2 hand-off on release 1.1's grid and read every view back.
+
+What follows for release 1.2: the release run from an empty build folder
+built the ECO on its own rebuild of the top, whose grid differs from
+release 1.1's as built in that strap and those 6 nets, and its frozen check
+compares against that rebuild, so its figures and sign-off stand for that
+base. On release 1.1's as-built grid the same commit gives the ECO'd top of
+the run above, signed off at every configuration. A release run from an
+empty build folder that rebuilds release 1.1 bit for bit waits on pdngen
+giving one grid; the frozen scripts cannot pin it without changing release
+1.1's flow.
 
 Release 1.2, earlier run on the release 1.1 rebuild
 ===================================================

@@ -338,3 +338,36 @@ with ideal clocks until the clock tree is built; hold is at FF once it is.
      - 0 router markers, drc and lvs pass
      - 2,971 um2 of cells at the ECO'd top
      - release.rst, runs/signoff.csv unchanged
+   * - the top's power grid stage repeated on the release run's floorplan (by hand, scripts/pdn_repeat.sh, make pdn-repeat)
+     - 3b347c7
+     - paros_pmu
+     - power grid, 263 runs: release 1.1's grid or the release run's, following the process's environment and not the inputs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - release.rst
+   * - release 1.1's top rebuilt from its grid, make top-views in a build folder holding release 1.1's grid database
+     - 3b347c7
+     - paros_pmu
+     - views; make release-rebuilt passes on all 9 files
+     - +33.7 (sign-off, below)
+     - 0
+     - +0.7 (sign-off, below)
+     - 0
+     - 0 router markers
+     - 2,955 um2 of cells
+     - release.rst
+   * - make signoff on release 1.1's grid, in the same build folder
+     - 3b347c7
+     - all three and paros_pmu-eco1
+     - sign-off, SIGNOFF PASS at all four, every own check passes on both tops, make release-rebuilt among them; the record check equal to runs/signoff.csv at every level
+     - +33.3 ECO'd top, +33.7 top, +0.18 south, +4.53 west (sign-off); flat +12.7 (func SS)
+     - 0
+     - +0.7 ECO'd top and top, +0.17 south, +0.78 west (sign-off); flat +0.7 (shift FF)
+     - 0
+     - 0 router markers, drc and lvs pass
+     - 2,971 um2 of cells at the ECO'd top
+     - release.rst

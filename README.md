@@ -85,7 +85,12 @@ from the hashes of release 1.1 (runs/release_1_1.sha256). The netlists and
 both slices are the same byte for byte; in the top, pdngen placed one VSS
 M5 strap segment 96 nm away from where it stood in release 1.1's build,
 with the same inputs, and 6 signal nets route differently around it. The
-sign-off figures are the same. See "Open" below.
+sign-off figures are the same. The cause is OpenROAD's: the grid stage's
+result follows the memory layout of its process (without the slices'
+views, the length of an environment variable that nothing reads flips
+it), and with release 1.1's
+grid in place every later stage rebuilds release 1.1's top byte for byte.
+See "Open" below.
 
 What changed:
 
@@ -178,14 +183,29 @@ Open:
 
 - Release 1.1 is not rebuilt bit for bit in the release run: `make
   release-rebuilt` fails on the top's `6_final.def` and `6_final.spef` (2
-  of 9 files). The power grid stage (3_pdn) gives a different result from
-  the same floorplan and scripts as in release 1.1's rebuild at 3b90b49 on
-  the same machine and tool binaries; 18 runs of that stage in this
-  session all give the new grid, and the cause is not found
+  of 9 files), listed in signoff/pending. The power grid stage (3_pdn)
+  gives one of two grids from the same floorplan and scripts, following
+  the memory layout of the OpenROAD process: without the slices' views at
+  4 threads, the length of `OLDPWD`, which nothing reads, chose between
+  them; with the views, as make runs the stage, 27 runs by hand and every
+  run of `scripts/pdn_repeat.sh` gave the release run's grid, and only
+  release 1.1's rebuild at 3b90b49 gave the other
   ([runs/release.rst](runs/release.rst), Release 1.1 not rebuilt bit for
-  bit). The ECO was therefore made and signed off on a top that differs
-  from release 1.1's as built there in one strap segment and 6 routed nets.
-- Nothing is listed in signoff/pending, and the weaknesses below stand.
+  bit). With release 1.1's grid database in place of that stage's output,
+  `make top-views` rebuilt the rest of the top and `make release-rebuilt`
+  passed on all 9 files, so pdngen is the one stage that does not repeat.
+  The frozen scripts cannot pin it without changing release 1.1's flow. The
+  ECO of the release run was therefore made and signed off on a top that
+  differs from release 1.1's as built in one strap segment and 6 routed
+  nets. On release 1.1's grid (its database put in place of that stage's
+  output, in a clone at the same commit), `make signoff` passed every row,
+  `make release-rebuilt` among them, with SIGNOFF PASS at all four
+  configurations and the ECO'd top equal to the earlier run's on release
+  1.1's rebuild; `signoff run --release` passed at all four and `make
+  handoff` read every view back ([runs/release.rst](runs/release.rst), make
+  signoff on release 1.1's grid). That run is not a release run, since its
+  build folder did not start empty.
+- The weaknesses below stand.
 
 ## Release 1.1
 
@@ -269,16 +289,20 @@ These hold for release 1.2 as for release 1.1; the ECO changes none of them.
   | `paros_pmu` and `paros_pmu-eco1` | the merge's `\|taken` inverted (rtl/top/paros_merge.sv, line 47) | not killed: the first record after an idle gap then waits one cycle, which the top's ports show only as timing that the interface leaves free; the probe bench catches it |
   | `paros_pmu` and `paros_pmu-eco1` | slice 3's sampler region enable stuck at 1 (rtl/slice/paros_slice_region.sv, line 13) | the slices' gate-enable survivor above, seen from the top: equivalent by the same reasoning, caught by the probe bench |
   | `paros_pmu` and `paros_pmu-eco1` | the histogram lane's `!flush` stuck at 1 (rtl/top/paros_histogram_lane.sv, line 79) | equivalent by reasoning, not by the sign-off's proof (which did not decide it): `flush` is the histogram's clear, which starts at least 128 cycles of clearing in the next cycle. The mutant lets one sample that the clear meets in the bin stage reach the count stage, but its bank write falls in the clearing window, where the write port writes zero at the clear address; no sample is taken while clearing, so the forwarding registers that it touches are written again before any sample reads them; and the lane's `busy` is masked by the histogram's `clearing` in the same cycles |
-- The flow's power grid stage is not repeatable over time: from the same
-  inputs, on the same machine and tool binaries, it placed one strap of the
-  top's grid 96 nm apart in release 1.1's rebuild and in the release run of
-  release 1.2, and gave the second result in every run since
+- The flow's power grid stage is not repeatable: from the same inputs, on
+  the same machine and tool binaries, pdngen's grid of the top follows the
+  memory layout of its process, so that release 1.1's rebuild and the
+  release run of release 1.2 have one strap 96 nm apart
   ([runs/release.rst](runs/release.rst)). `make release-rebuilt` catches
-  it; nothing in the flow keeps it from happening. `make eco` does not wait
-  for `make release-rebuilt` to pass, so in the release run the ECO patched
-  a base that differs from release 1.1's rebuild in that strap and 6 nets;
-  a patch for release 1.1's masks would be made on its archived routed
-  database, which the repository cannot hold.
+  it, and `make pdn-repeat` repeats the stage under several settings;
+  nothing in the flow keeps it from happening. A later base-layer release
+  could run the stage in a fixed, empty environment (every run so started
+  gave one grid), which the frozen scripts of release 1.1 cannot take.
+  `make eco` does not wait for `make release-rebuilt` to pass, so in the
+  release run the ECO patched a base that differs from release 1.1's
+  rebuild in that strap and 6 nets; a patch for release 1.1's masks is made
+  on its archived grid or routed database, which the repository cannot
+  hold, as in the run on release 1.1's grid.
 - The slices' `tick_now[19]` stuck at 1, a survivor of release 1.1, is
   killed in release 1.2 by the corners run's issue and return across tick
   2^19.
@@ -304,9 +328,11 @@ release 1.2, the per-region clock table, the scan chains and their shift
 simulation, the synchronizer proof, the gated-flop and SLVT shares and the
 four-state simulation.
 
-Open: nothing is listed in signoff/pending. In the release run of release
-1.2, release 1.1's top was not rebuilt bit for bit (its power grid differs
-in one strap segment, see Release 1.2), and the weaknesses above stand.
+Open: `release-rebuilt` is listed in signoff/pending. In the release run of
+release 1.2, release 1.1's top was not rebuilt bit for bit (its power grid
+differs in one strap segment, a result of OpenROAD's pdngen that follows
+the memory layout of its process, see Release 1.2), and the weaknesses
+above stand.
 
 ## Using the repository
 
@@ -333,6 +359,7 @@ the floorplan and scan checks with their self-tests, and
 | `make eco-timing`, `make flat-timing-eco`, `make eco-checks` | the ECO'd top's routed timing and clock table, flat timing with it, and its scan shift, four-state simulations and gated-flop and SLVT shares |
 | `make eco-frozen-except`, `make eco-frozen-check` | write the `[frozen]` exceptions of `paros_pmu-eco1` from the patch's record, or compare them with a build's patch |
 | `make release-rebuilt` | release 1.1's netlists, layouts and parasitics against their hashes in runs/release_1_1.sha256 |
+| `make pdn-repeat` | the top's power grid stage repeated from the build's floorplan at 1 to 8 threads, with and without the slices' views, each from an empty environment; prints each grid database's MD5 and judges nothing |
 | `make flat-timing-quadrant-mean` | flat timing of the mode func with the quadrant budget counted from the slices' register mean; reports the quadrant inputs' slack and fails only when it cannot run |
 | `make signoff-selftest` | each own check on its bad input |
 | `make flat-timing` | flat timing across the hierarchy, every mode at SS and FF |
