@@ -16,7 +16,16 @@ revision in ``ID`` to 0x02 (Paros-PMU interface, Control and status
 registers). It changes no port, pin, outline or placed cell of release 1.1:
 it adds 286 cells in free sites of the top, sweeps 107 cells that drive
 nothing once it is in, and puts its two new registers on scan chain 16.
-Every view of the top below is that of the ECO'd top.
+Every view of the top below is that of the ECO'd top. The masks of release
+1.2 are the ECO on release 1.1's routed top as built: a rebuild of release
+1.1 from an empty build folder can place one VSS M5 strap segment of the
+top's power grid 96 nm away and route 6 signal nets around it, because
+OpenROAD's grid generator does not give the same grid in every process
+(the README, Release 1.2). The hand-off built on release 1.1's own grid
+and the hand-off of the release run have the same slices, and for the top
+the same netlist, Liberty views and constraints, byte for byte; the top's
+GDS, the obstructions of its LEF and its SPEF differ at that strap, and the
+sign-off figures are the same.
 
 Unless a figure names another run, it comes from the routed databases of
 release 1.1 (``make signoff`` at commit 8b43369, rebuilt with the same

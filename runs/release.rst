@@ -268,7 +268,11 @@ checks passed:
      - SIGNOFF PASS, 28 passed (21:03 to 21:17 UTC, 4 threads)
 
 ``make handoff`` in the same folder (21:07 to 21:15 UTC) wrote the release
-1.2 hand-off on release 1.1's grid and read every view back.
+1.2 hand-off on release 1.1's grid and read every view back. Against the
+release run's hand-off, every file of the slices' folders and the top's
+netlist, Liberty views and constraints are the same byte for byte; the
+top's GDS, its LEF (the strap's obstruction, 96 nm apart) and its SPEF
+differ.
 
 What follows for release 1.2: the release run from an empty build folder
 built the ECO on its own rebuild of the top, whose grid differs from
