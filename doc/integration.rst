@@ -21,17 +21,18 @@ Every view of the top below is that of the ECO'd top. The masks of release
 1.1 from an empty build folder can place one VSS M5 strap segment of the
 top's power grid 96 nm away and route 6 signal nets around it, because
 OpenROAD's grid generator does not give the same grid in every process
-(the README, Release 1.2). The hand-off built on release 1.1's own grid
-and the hand-off of the release run have the same slices, and for the top
-the same netlist, Liberty views and constraints, byte for byte; the top's
-GDS, the obstructions of its LEF and its SPEF differ at that strap, and the
-sign-off figures are the same.
+(see the release run record, Release 1.1 not rebuilt bit for bit). The
+hand-off built on release 1.1's own grid and the hand-off of the release run
+have the same slices, and for the top the same netlist, Liberty views and
+constraints, byte for byte; the top's GDS, the obstructions of its LEF and
+its SPEF differ at that strap, and the sign-off figures are the same.
 
 Unless a figure names another run, it comes from the routed databases of
 release 1.1 (``make signoff`` at commit 8b43369, rebuilt with the same
 sign-off figures from an empty build folder at commit 3b90b49). The ECO
 moves the top's sign-off slack in the mode func by less than 1 ps, and the
-README compares the two tops' figures.
+release run record compares the two tops' sign-off figures (Figures of
+the two tops).
 
 Hand-off views
 --------------
@@ -527,6 +528,15 @@ per area, and the worst drop sits at their clock gate there. The sign-off of
 the release run gives the figures (see the README's targets table), and
 both slices pass their 0.5% in their own sign-off.
 
+Power over the sign-off workload (19.8 us of the testbench's workload run,
+at TT) is 10.3 mW for the south slice and 9.9 mW for the west slice in their
+own sign-off, and 111.1 mW for the top, of which 105.8 mW are its slices and
+SRAMs as the top's sign-off counts them. These figures come from the
+release run of release 1.1 (``make signoff`` at commit 8b43369). In the
+release run of release 1.2 (commit 3b347c7) the top of release 1.1 read a
+leakage of 1.603 mW, and the ECO'd top 111.1 mW with 1.604 mW of leakage.
+Figures that rest on the SRAMs' typical-only Liberty view are estimates.
+
 Scan
 ----
 
@@ -656,6 +666,54 @@ powers, and are estimates:
   ``scan_clk``), whose pin load and slew come from that view;
 - the static IR drop, which assumes 3.0 mW per 256x64 macro and 2.5 mW per
   128x64 macro.
+
+Limitations
+-----------
+
+These hold for release 1.2 as for release 1.1, since the ECO changes none
+of them.
+
+The quadrant inputs count their budget from the ``ev_clk{q}`` edge at the
+top's pin, and the block pays for it in delay cells (see Quadrant inputs).
+In the rebuild of release 1.1 (commit 3b90b49) the top's delay cells on
+these paths are 28.2% of its 23,397 cells and 71.8% of its 9,189 SLVT
+cells. Inside the slices, hold repair added 792 buffers on the event inputs
+of the south outline and 557 on the west outline, 2.8% and 2.0% of their
+cells. Of these, 545 and 364 are SLVT, 38.6% and 31.7% of each slice's SLVT
+cells. Over the top and the four slices that makes 9,296 cells, which
+include 8,416 of the design's 14,311 SLVT cells (58.8%). In the same
+rebuild, over the sign-off workload (19.8 us at TT), the top's delay cells
+draw 0.29 mW, which is 5.3% of the power of the top's own cells, 38% of
+their leakage and 0.26% of the top's 111.1 mW. The event-input buffers draw
+0.07 mW in a south slice and 0.03 mW in a west slice. If your tree balances
+the quadrant's launching registers against the slices' registers instead,
+every quadrant input misses setup at SS, by up to 143.8 ps (``make
+flat-timing-quadrant-mean``, see Quadrant inputs).
+
+Some hold margins are thin. At the top, hold in the mode shift at FF is
+met by +0.7 ps (the AHB read data, ``bridge_response[16]_reg`` to
+``ahb_rdata[16]_reg``), and flat func timing at FF by +0.9 ps (slice 0's
+sample data into histogram lane 0). The south slice meets setup on its
+event inputs by +0.18 ps and hold by +0.17 ps. Those inputs have almost no
+window, and any change to a slice's layout can break it (see the release
+run record, Shift-mode synchronizer crossings).
+
+The ``prof_clk`` skew is 94.6 ps against the 100 ps limit, and 94.5 ps on
+the ECO'd top in the release run of release 1.2 (commit 3b347c7, ``make
+eco-timing``). The histogram banks' SRAM branch reads about 55 ps later
+after routing than when the tree was balanced on the placement's wire
+estimate.
+
+The slices' Liberty views that the top's own flow reads are scalar and
+built with an ideal input edge. They read the quadrant capture 13.7 ps
+earlier than the slice's own timing, and they count the output load twice
+(up to 12 ps pessimistic at SS). The views that ``make handoff`` writes
+are corrected (see Hand-off views), but the top was built and signed off on
+the views of each slice's build.
+
+The scan chains are unbalanced, because no chain crosses from one clock
+tree to another, and the slices' ``ev_clk`` chains set the shift time of a
+pattern (see Scan).
 
 What the hand-off leaves out
 ----------------------------

@@ -54,6 +54,36 @@ stage stopped (FLW-0021). The place stage now gives each such net a guide
 of its own box on M1 to M3 before detailed routing; in the release run
 that was 106 nets.
 
+Sign-off and targets
+--------------------
+
+The ECO'd top has its own sign-off configuration,
+``signoff/paros_pmu_eco1.toml`` (named ``paros_pmu-eco1``). It includes
+the top's locked limits unchanged and adds a ``[frozen]`` table against
+release 1.1's routed top and goals on the patch's size. ``make signoff``
+builds the ECO and signs it off beside release 1.1's top, and these targets
+run its parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco``
+     - the ECO on release 1.1's routed top, to GDS and views, under
+       ``build/paros_pmu_eco1/``
+   * - ``make eco-timing``
+     - the ECO'd top's routed timing and clock table
+   * - ``make flat-timing-eco``
+     - flat timing across the hierarchy with the ECO'd top, every mode at SS
+       and FF
+   * - ``make eco-checks``
+     - the ECO'd top's scan shift, four-state simulations and gated-flop and
+       SLVT shares
+   * - ``make eco-frozen-except``, ``make eco-frozen-check``
+     - write the ``[frozen]`` exceptions of ``paros_pmu-eco1`` from the
+       patch's record, or compare them with a build's patch
+
 Figures
 -------
 
@@ -62,10 +92,10 @@ top of release 1.1 as rebuilt at commit 3b90b49. The release run (commit
 3b347c7, from an empty build folder) gave the same patched netlist and the
 same figures (286 cells added, 107 removed, 0 resized, 0 moved, 830 nets
 rerouted, the same sign-off slacks), on a top whose power grid differs from
-that rebuild's in one strap segment (runs/release.rst, Release 1.1 not
+that rebuild's in one strap segment (the release run record, Release 1.1 not
 rebuilt bit for bit). ``make signoff`` at 3b347c7 in a build folder holding
 release 1.1's grid gave this run's ECO'd top again, its netlist, DEF and
-SPEF equal to this run's (runs/release.rst, make signoff on release 1.1's
+SPEF equal to this run's (the release run record, make signoff on release 1.1's
 grid).
 
 .. list-table::
@@ -159,7 +189,8 @@ Worst slack of the routed top (ps), from the flow's routed timing
 
 The paths through the patch meet setup by 122.6 ps and hold by 15.3 ps in
 the mode func, and setup by 465.2 ps and hold by 15.3 ps in the mode
-shift. The sign-off figures and the own checks are in runs/release.rst.
+shift. The sign-off figures and the own checks are in the release run
+record (Figures of the two tops).
 
 .. image:: paros_pmu_eco1_patch.png
    :width: 400

@@ -106,8 +106,8 @@ hold margin added delay cells whose delay at SS is about 2.4 times that at
 FF. The shift-mode misses run from the top's epoch register into slice 1's
 epoch synchronizer, whose hold the slice's own constraints leave to the
 synchronizer in every mode and the top's shift constraints still time.
-The sign-off of the second pass is summarized in the README and its open
-items stand in signoff/pending with their figures.
+The open items of the second pass's sign-off stood in signoff/pending with
+their figures.
 
 The feed points were then moved a micron inside the strap ends, so that a
 build from a clean checkout, whose planned slice outlines now match the

@@ -13,6 +13,29 @@ commit 3c9edad, started at 13:59:23 UTC, was stopped during the slices'
 routing when the probe bench gained the feed check of 3b347c7, so that the
 release run would carry it.
 
+Release 1.2 is release 1.1 with a functional ECO on its routed top (run
+record ECO 1: snapshot-complete interrupt):
+
+- ``IRQ_STATUS`` bit 6, snapshot completed, RW1C, set on the edge that
+  increments ``SNAP_COUNT``, its enable in ``IRQ_ENABLE`` bit 6, and the
+  revision 0x02 in ``ID`` bits 15:8 (0x01 in release 1.1). The Paros-PMU
+  interface specifies the bit, its latency to ``irq`` and its behaviour in
+  each reset.
+- The change is made on the routed top of release 1.1: the patched RTL is
+  synthesized, the changed registers' cones are copied into the routed
+  database, and the patch is placed in free sites with every release cell
+  locked and routed incrementally. No port, pin, outline or placed cell of
+  release 1.1 changes, and no slice.
+- The ECO'd top has its own sign-off configuration, ``paros_pmu-eco1``
+  (run record ECO 1, Sign-off and targets).
+- The Paros-PMU interface (Snapshots) now states that a slice reads its
+  next record from the shadows while a record waits at its port, also
+  across a restart, so that a waiting record costs the next one no cycle.
+  Release 1.1 already behaves so, and the probe bench checks it at every
+  take.
+- The RTL of release 1.1 stays frozen at commit f7d6038, and the ECO's RTL
+  and testbench changes are patches in ``eco/``.
+
 The summary table of the run::
 
   build-south        PASS           build/paros_slice_south/views/paros_slice_south.gds
@@ -81,6 +104,78 @@ same thread counts:
 ``make handoff`` in the same build folder after the run wrote the release
 1.2 hand-off (the slices and the ECO'd top) and read every view back: each
 clock-to-output table within 0.01 ps of the routed timing at SS, TT and FF.
+
+Figures of the two tops
+-----------------------
+
+The sign-off of the two tops in this run gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 top (``paros_pmu``)
+     - ECO'd top (``paros_pmu-eco1``)
+   * - Sign-off setup slack, func at SS
+     - +33.7 ps
+     - +33.3 ps
+   * - Sign-off hold slack, func at SS
+     - +18.2 ps
+     - +17.9 ps
+   * - Sign-off setup slack, func at TT
+     - +203.1 ps
+     - +202.2 ps
+   * - Sign-off hold slack, func at TT
+     - +14.7 ps
+     - +14.6 ps
+   * - Sign-off setup slack, func at FF
+     - +292.2 ps
+     - +291.9 ps
+   * - Sign-off hold slack, func at FF
+     - +7.1 ps
+     - +7.3 ps
+   * - Sign-off setup slack, shift at SS
+     - +487.8 ps
+     - +465.2 ps
+   * - Sign-off hold slack, shift at SS
+     - +15.3 ps
+     - +15.4 ps
+   * - Sign-off setup slack, shift at TT
+     - +525.5 ps
+     - +510.3 ps
+   * - Sign-off hold slack, shift at TT
+     - +4.7 ps
+     - +4.7 ps
+   * - Sign-off setup slack, shift at FF
+     - +536.7 ps
+     - +533.5 ps
+   * - Sign-off hold slack, shift at FF
+     - +0.7 ps
+     - +0.7 ps
+   * - Placed cells
+     - 23,397
+     - 23,576
+   * - Cell area
+     - 2,955.2 um2
+     - 2,971.0 um2
+   * - Power over the workload (TT)
+     - 111.1 mW
+     - 111.1 mW
+   * - Leakage
+     - 1.603 mW
+     - 1.604 mW
+   * - Static IR drop
+     - 2.06%
+     - 2.06%
+   * - Wire length
+     - 273,572 um
+     - 277,183 um
+   * - DRC violations
+     - 0
+     - 0
+   * - Mutants caught (general, control)
+     - 93.3%, 95.0%
+     - 93.3%, 95.0%
 
 Release 1.1 not rebuilt bit for bit
 -----------------------------------
@@ -198,8 +293,37 @@ release 1.1's rebuild at 3b90b49 (09:28 UTC, the same command line in its
 log) gave release 1.1's grid in a process state that cannot be recovered.
 The same stage on the floorplan of an older top build (08:28 UTC) gave
 that build's grid again with the views, and a third grid without them.
-pdngen's output changing with no change of input is reported for OpenROAD
-(issue 9462 of its tracker, closed without a reproduction).
+pdngen's output changing with no change of input has been reported to the
+OpenROAD project, and that report was closed without a reproduction.
+
+The grid stage in the flow
+--------------------------
+
+Nothing in the flow keeps the grid stage from giving the other grid. Two
+targets serve it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make release-rebuilt``
+     - compares release 1.1's netlists, layouts and parasitics in the build
+       with their hashes in ``runs/release_1_1.sha256`` and fails on any
+       difference. ``make signoff`` runs it after the top's build
+   * - ``make pdn-repeat``
+     - repeats the top's grid stage from the build's floorplan at 1 to 8
+       threads, with and without the slices' views, each from an empty
+       environment, and prints each grid database's MD5. It judges nothing
+
+``make eco`` does not wait for ``make release-rebuilt`` to pass, so in this
+run the ECO patched a base that differs from release 1.1's rebuild in that
+strap and 6 nets. A patch for release 1.1's masks is made on its archived
+grid or routed database, which the repository cannot hold, as in the run on
+release 1.1's grid below. A later base-layer release could run the stage in
+a fixed, empty environment, in which every run here gave one grid. The
+frozen scripts of release 1.1 cannot take that change, and it would itself
+give a grid other than release 1.1's as built.
 
 Release 1.1's top rebuilt from its grid
 ---------------------------------------
@@ -477,6 +601,40 @@ layout. ``make handoff`` built and read back every level's views (every
 clock-to-output table within 0.01 ps of the routed timing), and ``make
 clock-table-doc`` wrote doc/clock_table.rst from the same databases.
 
+Size and utilization
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells placed
+     - Cell area at floorplan (synthesized)
+     - Cell area routed
+     - Rows
+     - Utilization, floorplan / routed
+   * - ``paros_slice_south``
+     - 28,225
+     - 3,477.5 um2
+     - 3,909.3 um2
+     - 6,680 um2
+     - 52.1% / 58.5%
+   * - ``paros_slice_west``
+     - 27,892
+     - 3,477.5 um2
+     - 3,869.3 um2
+     - 6,677 um2
+     - 52.1% / 57.9%
+   * - ``paros_pmu`` (beside 4 slices and 12 SRAMs)
+     - 23,397
+     - 1,746.3 um2
+     - 2,955.2 um2
+     - 15,364 um2
+     - 11.4% / 19.2%
+
+The die areas are 7,059.4 um2 (south), 7,056.1 um2 (west) and 83,275.4 um2
+(top), against the goals of 7,060 and 83,280 um2.
+
 Flat timing in release 1.1
 --------------------------
 
@@ -499,6 +657,9 @@ slice, as flat timing reads it::
   func   FF  south slices  9.9 ps, west slices  6.1 ps
   shift  SS  south slices 29.1 ps, west slices 25.9 ps
   shift  FF  south slices 10.6 ps, west slices  7.1 ps
+
+Each reading keeps the release's aim of about 5 ps of hold margin inside a
+slice.
 
 Shift-mode synchronizer crossings
 ---------------------------------
@@ -552,8 +713,8 @@ that mean at SS (with the setup derates) and about 20 ps after it at FF
 (with the hold derates). Each event input therefore needs about 33 ps of
 delay at FF and may take at most about 90 ps at SS, and the kit's buffers,
 whose SS delay is about 2.7 times their FF delay, fill that window to the
-ps. Release 1.0's slices met it by 0.18 ps; any change to a slice's layout
-can break it.
+ps. Release 1.0's slices met it by 0.18 ps (setup, with hold at +0.17 ps
+in the south slice); any change to a slice's layout can break it.
 
 Second attempt, not kept (working tree after 48e37ed): the slices' hold
 repair took SLVT HB4 cells alone, as the top's does, since their SS/FF ratio
@@ -566,14 +727,20 @@ The run therefore keeps the hold check in the slices' own shift
 constraints, which is stricter, and sets the exception in flat timing
 alone. The slices' inputs are those of release 1.0.
 
+The event inputs' window stays as thin in releases 1.1 and 1.2, whose
+slices are those of release 1.0. Pre-placing delay cells with a lower SS/FF
+ratio on the event inputs, or clocking the capture tiles at the budget's
+reference, is the next step.
+
 
 Release 1.0 run
 ===============
 
 The release run is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean
-clone with an empty ``build/`` folder, at 4 threads a flow step, 4 threads a
-slice sign-off and 8 for the top's. It started at 19:56:30 UTC on
-2026-12-25 at commit 5689e7f and finished at 22:32:59 UTC, 2 h 36 min. The
+clone with an empty ``build/`` folder, on the 15 cores of the build machine
+at 4 threads a flow step, 4 threads a slice sign-off and 8 for the top's. It
+started at 19:56:30 UTC on 2026-12-25 at commit 5689e7f and finished at
+22:32:59 UTC, 2 h 36 min. The
 clone was moved to commit d09d9d4 while the slices were being built, before
 the top's build began. The commits between change only the top's flow, its
 shift constraints, the flat timing script, the hand-off and the documents,

@@ -1,0 +1,277 @@
+Paros-PMU verification
+======================
+
+Paros-PMU is checked against the Paros-PMU specification and the Paros-PMU
+interface by a Python reference model, three testbenches and the sign-off's
+coverage and mutation checks. The sign-off bench drives and reads only the
+top's ports, so it can be run unchanged on the RTL and on every netlist. Two
+smaller benches look inside: the slice bench times a slice on its own, and
+the probe bench binds checks into the top where the ports cannot show a
+rule.
+
+Reference model and vectors
+---------------------------
+
+The model under ``model/`` computes what the filter matrix, the counters,
+the sampler and its FIFO, the snapshot records, the banks and the
+histograms must give. Its tests (``tests/model``) run under pytest in
+``make ci``. ``model/gen_cases.py`` writes the filter, sampler and FIFO
+vectors in ``tests/cases`` that the sign-off bench replays in its cases and
+fifo runs, and ``make ci`` regenerates them and fails if they differ from
+the committed files.
+
+Testbenches
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Source
+     - Runs
+     - How to run it
+   * - Sign-off bench
+     - ``tb/paros_tb.sv``
+     - the 12 runs below, on the RTL and on the netlists
+     - the sign-off's bench, gate-level simulation, coverage and mutation
+       checks (``signoff run signoff/LEVEL.toml --only function``)
+   * - Slice bench
+     - ``tb/paros_slice_tb.sv``
+     - latency, ports
+     - ``make bench-slice``, and ``make bench-slice-selftest``, which delays
+       the epoch port by 2.0 ns and expects the bench to fail
+   * - Probe bench
+     - ``tb/paros_tb.sv`` with ``tb/paros_probes.sv`` bound into the top
+     - ring, corners, epoch
+     - ``make bench-probes``, and ``make bench-probes-selftest``, which
+       plants each fault that a probe must catch in a copy of ``rtl/``
+
+You select a run of the sign-off bench with ``+test=NAME``. The workload
+run is the sustained workload. It measures the counting throughput
+(``bench_count_rate``) and the drain time
+(``bench_drain_cycles_per_counter``) and gives the activity for the power
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives and checks
+   * - workload
+     - every counter of the four slices counting on every cycle, samples
+       arriving while the histograms are read and cleared
+   * - cases
+     - the model's filter vectors on every slice and its sampler vectors on
+       slice 0
+   * - ring
+     - snapshots that wrap the banks, every record compared on the trace
+       link and over AHB
+   * - skips
+     - ``trace_ready`` at 50% duty and then low for two laps of the banks,
+       each interval counted as taken or skipped exactly once
+   * - resets
+     - each reset alone in mid-traffic, with accesses during and right after
+       it
+   * - ahbreset
+     - accesses in the first address phase after ``ahb_resetn``, and a write
+       cut off by it while ``prof_clk`` is stopped
+   * - ids
+     - every counter of every slice counting its own number of events, read
+       back from the trace link and the banks
+   * - fifo
+     - back-to-back returns, trains of returns and stale tags, ``DROPS``
+       against the model
+   * - irq
+     - the interrupt flags, ``IRQ_STATUS`` and ``IRQ_ENABLE``, and a clear
+       that meets a set
+   * - corners
+     - reset values, read-only registers, bus corners, the sampler, slice
+       windows, bank readout, absent slices, slice timing, and an issue and
+       return across tick 2^19
+   * - epoch
+     - the interval timer held and restarted by ``CTRL.run``, ``ev_rst1_n``
+       pulses across drains, and a late drain after a timed-out epoch
+   * - scanmode
+     - ``test_mode`` at 1 with ``scan_en`` at 0 and every tree on
+       ``scan_clk``: register access, counting and a snapshot drain
+
+The slice bench's latency run sweeps the epoch change over the ``ev_clk``
+period and checks that every shadow flop latches within 6 cycles (edge 5 at
+each of the 48 phases). Its ports run times the overflow flag through
+``irq`` and checks accesses and epoch changes while the slice's ``ev_clk``
+domain is in reset.
+
+The probe bench checks three rules inside the top, in the ring, corners
+and epoch runs. After an idle gap, the merge takes the slice that it took
+last as soon as that slice offers a record, and any other slice exactly one
+cycle after it offers. A slice offers its next record in the cycle after a
+take, also across a restart, which the epoch run forces by holding slice
+0's ``rec_ready`` low. The sampler's gated clock stays low while the
+sampler is idle. The bench also fails a run whose probes saw no case, and
+the corners run must meet cycles in which AHB, the snapshot writer and the
+reader want one bank.
+
+Own checks
+----------
+
+The ``signoff`` command makes its own checks, and the project writes no
+copy of them. The project's scripts cover the rest. ``make signoff`` runs
+the top's floorplan and LEF checks, flat timing, the synchronizer proof,
+scan shift, the four-state simulations, the gated-flop and SLVT shares and
+the clock tables after the builds. Each of these fails when it cannot run.
+``make signoff-selftest`` shows each failing on a bad input, except the
+floorplan check, whose bad input ``make ci`` runs on the placed top
+(``make top-check-faults``). You run the quadrant-mean timing, the
+floorplan IR and the clock table document by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``make flat-timing``
+     - flat timing across the hierarchy, every mode at SS and FF
+   * - ``make flat-timing-quadrant-mean``
+     - flat timing of the mode func with the quadrant budget counted from the
+       slices' register mean. It reports the quadrant inputs' slack and fails
+       only when it cannot run (see the Paros-PMU integration notes, Quadrant
+       inputs)
+   * - ``make scan-shift``
+     - the scan shift simulation through every chain
+   * - ``make top-check-final``, ``make top-check-lef``
+     - the top's final layout against the floorplan and scan targets, and
+       its LEF outline and pins against the floorplan
+   * - ``make sync-proof``, ``make sync-proof-selftest``
+     - the netlist trace behind the shift-mode hold exceptions on the slices'
+       synchronizers and epoch pins, and its planted faults
+   * - ``make checks``
+     - the four-state simulation on the RTL and the final netlists, and the
+       gated-flop and SLVT shares
+   * - ``make top-ir``
+     - the top's static IR on the floorplan, and the feed points for sign-off
+   * - ``make clock-table-doc``
+     - the Paros-PMU clock table from the routed databases
+   * - ``make signoff-selftest``
+     - each own check on its bad input
+
+No SDC sets a clock-path slew limit, so the project measures no clock-pin
+slew of its own, and its clock-slew row reads not applicable. The sign-off's
+own limit (60 ps at TT) applies. In the release run of release 1.1 (``make
+signoff`` at commit 8b43369) the sign-off's clocks check read at most
+28.8 ps at the top (bank group B) and 27.9 ps in the slices.
+
+The ECO's own checks are listed in the run record ECO 1: snapshot-complete
+interrupt (Sign-off and targets), and the check that release 1.1 is
+rebuilt in the release run record (The grid stage in the flow).
+
+Coverage and mutants
+--------------------
+
+The sign-off measures line and branch coverage of the sign-off bench and
+draws 30 general and 20 control mutants at each level. The figures below
+are from the release run of release 1.2 (``make signoff`` at commit 3b347c7
+from an empty build folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - General mutants caught
+     - Control mutants caught
+   * - ``paros_slice_south``, ``paros_slice_west``
+     - 100%, 344 of 344
+     - 99.3%, 152 of 153
+     - 93.3%, 28 of 30
+     - 100%, 20 of 20
+   * - ``paros_pmu``
+     - 100%, 920 of 920
+     - 99.8%, 424 of 425
+     - 93.3%, 28 of 30, one more proved equivalent
+     - 95.0%, 19 of 20, one more proved equivalent
+   * - ``paros_pmu-eco1``
+     - 100%, 924 of 924
+     - 99.8%, 427 of 428
+     - 93.3%, 28 of 30, one more proved equivalent
+     - 95.0%, 19 of 20, one more proved equivalent
+
+The limits are at least 90% of lines and of branches, 85% of the general
+mutants and 70% of the control mutants. The one branch that no run takes is
+the sampler's saturation of a latency of 2^16 cycles or more
+(``rtl/slice/paros_slice_sampler.sv``, line 119).
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+These mutants survive the sign-off's mutation check in the release run of
+release 1.2 (commit 3b347c7):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
+     - Mutant
+     - State
+   * - both slices
+     - the sampler region's gate enable stuck at 1 (``enable | test_enable``,
+       ``rtl/common/paros_clock_gate.sv``, line 15)
+     - equivalent by reasoning, not by the sign-off's proof: the gate then
+       stays open where it would close, every flop behind it holds its value
+       while closed except the sampler's tick copy, which is read only on an
+       issue or return, whose edges are open in both designs; the probe bench
+       (``make bench-probes``) sees it inside the design
+   * - both slices
+     - ``!staged`` stuck at 0 in the feed (``!staged | send``,
+       ``rtl/slice/paros_slice_feed.sv``, line 116)
+     - not killed by the sign-off's bench, caught by the probe bench: the
+       mutant no longer reads a drain's next record from the shadows while a
+       record waits at the port, so a record taken after a restart is
+       followed by an idle cycle. The interface document (Snapshots) now
+       states the rule that it breaks, and the probe bench checks it at every
+       take at each slice's ports and holds slice 0's ``rec_ready`` low across
+       a restart in its epoch run (``make bench-probes``; its self-test plants
+       this mutant and sees the epoch run fail). The sign-off's bench may use
+       only the top's ports, and in the top the merge takes a waiting record
+       within three cycles, before the rule applies, so no run of that bench
+       can reach the case; its epoch run now drives the late drain that the
+       probe stalls, and checks the snapshots at the ports
+   * - ``paros_pmu`` and ``paros_pmu-eco1``
+     - the merge's ``|taken`` inverted (``rtl/top/paros_merge.sv``, line 47)
+     - not killed: the first record after an idle gap then waits one cycle,
+       which the top's ports show only as timing that the interface leaves
+       free; the probe bench catches it
+   * - ``paros_pmu`` and ``paros_pmu-eco1``
+     - slice 3's sampler region enable stuck at 1
+       (``rtl/slice/paros_slice_region.sv``, line 13)
+     - the slices' gate-enable survivor above, seen from the top: equivalent
+       by the same reasoning, caught by the probe bench
+   * - ``paros_pmu`` and ``paros_pmu-eco1``
+     - the histogram lane's ``!flush`` stuck at 1
+       (``rtl/top/paros_histogram_lane.sv``, line 79)
+     - equivalent by reasoning, not by the sign-off's proof (which did not
+       decide it): ``flush`` is the histogram's clear, which starts at least
+       128 cycles of clearing in the next cycle. The mutant lets one sample
+       that the clear meets in the bin stage reach the count stage, but its
+       bank write falls in the clearing window, where the write port writes
+       zero at the clear address; no sample is taken while clearing, so the
+       forwarding registers that it touches are written again before any
+       sample reads them; and the lane's ``busy`` is masked by the
+       histogram's ``clearing`` in the same cycles
+
+The slices' ``tick_now[19]`` stuck at 1, a survivor of release 1.1, is
+killed in release 1.2 by the corners run's issue and return across tick
+2^19.
+
+What is not checked
+-------------------
+
+- The ECO's testbench patch checks the new interrupt bit's set edge against
+  ``SNAP_COUNT`` only by reads, because no port shows the edge that
+  increments ``SNAP_COUNT``. A design that delayed the bit and ``irq`` alike
+  by a cycle would pass it (run record ECO 1: snapshot-complete interrupt,
+  What was not checked).
+- The survivors above that are called equivalent by reasoning have no
+  formal proof at the top's ports. The sign-off's proof did not decide the
+  histogram lane's.
