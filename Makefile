@@ -17,6 +17,7 @@ include flow/backend.mk
 include flow/signoff.mk
 include flow/scan.mk
 include flow/handoff.mk
+include flow/release.mk
 include flow/eco.mk
 include flow/eco_checks.mk
 
