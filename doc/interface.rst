@@ -439,7 +439,7 @@ two high halves differ.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5041_0200 + C
+     - 0x5041_0300 + C
      - Identification: 7:0 C, 15:8 revision, 31:16 0x5041
    * - 0x004
      - ``CTRL``
@@ -508,10 +508,29 @@ two high halves differ.
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered.
 
-The revision in ``ID`` bits 15:8 tells software which registers exist. It
-reads 0x01 in release 1.1 and 0x02 from release 1.2, which adds
-``IRQ_STATUS`` bit 6 and ``IRQ_ENABLE`` bit 6. In release 1.1 both bits read
-0 and ignore writes.
+The revision in ``ID`` bits 15:8 tells software which release it runs on
+and which registers exist, and reads 0x03 in release 2.0. Bit 6 of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` exists from revision 0x02 on, so software
+that uses it should check for a revision of 0x02 or higher.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - What software may infer
+   * - 0x01
+     - 1.1
+     - ``IRQ_STATUS`` and ``IRQ_ENABLE`` hold bits 5:0. Bit 6 of both reads 0
+       and ignores writes.
+   * - 0x02
+     - 1.2
+     - Bit 6 (snapshot completed) of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is
+       present. It was added to release 1.1's layout by a metal-layer ECO.
+   * - 0x03
+     - 2.0
+     - Bit 6 is built in the base layers. No register differs from revision
+       0x02.
 
 Bits 4 to 6 of ``IRQ_STATUS`` are sticky. Each is set on its event and
 cleared by a write with a 1 in its position; a write with a 0 leaves it

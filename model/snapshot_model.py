@@ -10,6 +10,8 @@ MIN_INTERVAL = 16
 MIN_DRAIN_TIMEOUT = 128
 IRQ_SKIPPED = 1 << 4
 IRQ_TRACE_LOST = 1 << 5
+IRQ_SNAPSHOT = 1 << 6
+IRQ_STICKY = IRQ_SKIPPED | IRQ_TRACE_LOST | IRQ_SNAPSHOT
 
 
 @dataclass
@@ -82,8 +84,11 @@ class SnapshotTop:
     def epoch_register(self):
         return self.epoch | int(self.draining) << 16
 
-    def cycle(self, record=None, trace_ready=False):
+    def cycle(self, record=None, trace_ready=False, irq_clear=0):
         """Take at most one record from the merge. Return the record sent on the trace link, or None."""
+        # Clear the sticky bits written with 1 before this cycle's events, which win over the clear
+        self.irq_status &= ~(irq_clear & IRQ_STICKY)
+
         sent = None
         if self.link is not None and trace_ready:
             sent = self.link
@@ -165,6 +170,7 @@ class SnapshotTop:
                                for index, count in enumerate(self.delivered))
         self.status[snapshot.slot] = SnapStatus(snapshot.epoch, snapshot.missing, True)
         self.snap_count = wrapping_increment(self.snap_count)
+        self.irq_status |= IRQ_SNAPSHOT
         self.completed.append(snapshot)
         self.draining = False
 

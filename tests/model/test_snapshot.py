@@ -1,7 +1,7 @@
 # Snapshot engine and trace reader tests
 
 from paros_model import pack_record, record_location, unpack_record
-from snapshot_model import SnapshotSystem, SnapshotTop
+from snapshot_model import IRQ_SNAPSHOT, SnapshotSystem, SnapshotTop
 
 
 def run_system(system, cycles, trace_ready=lambda now: True):
@@ -63,6 +63,33 @@ def test_timeout_below_minimum_acts_as_128():
     assert top.draining
     top.cycle()
     assert not top.draining
+
+
+def test_snapshot_bit_sets_with_snap_count():
+    # Every drain times out with no records, so completions come one interval apart
+    top = SnapshotTop(counters=16, interval=300, drain_timeout=128)
+    top.run = True
+    changes = []
+    for now in range(1000):
+        count = top.snap_count
+        top.cycle(irq_clear=IRQ_SNAPSHOT if now % 100 == 0 else 0)
+        if top.snap_count != count:
+            changes.append(now)
+            assert top.irq_status & IRQ_SNAPSHOT and top.completed[-1].missing == 0b1111
+        elif now % 100 == 0:
+            assert not top.irq_status & IRQ_SNAPSHOT
+    assert changes == [427, 727]
+
+
+def test_snapshot_bit_clear_meets_completion():
+    # The completion falls on cycle 427, as above
+    for offset, kept in [(-1, True), (0, True), (1, False)]:
+        top = SnapshotTop(counters=16, interval=300, drain_timeout=128)
+        top.run = True
+        for now in range(430):
+            top.cycle(irq_clear=IRQ_SNAPSHOT if now == 427 + offset else 0)
+        assert top.snap_count == 1
+        assert bool(top.irq_status & IRQ_SNAPSHOT) == kept
 
 
 def test_record_beyond_slice_count_is_discarded():
