@@ -18,8 +18,6 @@ include flow/signoff.mk
 include flow/scan.mk
 include flow/handoff.mk
 include flow/release.mk
-include flow/eco.mk
-include flow/eco_checks.mk
 
 ci:
 	bash scripts/ci_checks.sh

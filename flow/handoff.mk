@@ -16,11 +16,10 @@ HANDOFF_OUTLINE_paros_slice_south := --outline 117.77,59.94
 HANDOFF_OUTLINE_paros_slice_west := --outline 59.94,117.72
 HANDOFF_OUTLINE_paros_pmu := --outline 255.74,325.62 --notch 107.57,121.23
 
-# Where each level's build lies. Release 1.2 hands off the ECO'd top.
-HANDOFF_TOP ?= build/paros_pmu_eco1
+# Where each level's build lies
 HANDOFF_SOURCE_paros_slice_south := build/paros_slice_south
 HANDOFF_SOURCE_paros_slice_west := build/paros_slice_west
-HANDOFF_SOURCE_paros_pmu := $(HANDOFF_TOP)
+HANDOFF_SOURCE_paros_pmu := build/paros_pmu
 
 HANDOFF_SDC_paros_slice_south := constraints/slice
 HANDOFF_SDC_paros_slice_west := constraints/slice
@@ -93,21 +92,21 @@ endef
 $(foreach level,$(HANDOFF_SLICES),$(eval $(call handoff_slice,$(level))))
 
 # Top: the L abstract, netlist, layout and resolved constraints as built
-# with its views, from the ECO'd top. Its timing views are written again
-# over the slices' hand-off views, without the clock pins' driver.
-handoff-paros_pmu: $(if $(filter build/paros_pmu,$(HANDOFF_TOP)),top-views,eco-views) $(HANDOFF_SLICES:%=handoff-%)
+# with its views. Its timing views are written again over the slices'
+# hand-off views, without the clock pins' driver.
+handoff-paros_pmu: top-views $(HANDOFF_SLICES:%=handoff-%)
 	$(call handoff_fresh,paros_pmu,paros_pmu.gds paros_pmu.lef paros_pmu.v paros_pmu_func.sdc paros_pmu_shift.sdc)
 	@rm -rf $(HANDOFF_DIR)/paros_pmu $(HANDOFF_WORK)/paros_pmu
 	@mkdir -p $(HANDOFF_DIR)/paros_pmu $(HANDOFF_WORK)/paros_pmu
-	cp $(foreach view,.gds .lef .v _func.sdc _shift.sdc,$(HANDOFF_TOP)/views/paros_pmu$(view)) $(HANDOFF_DIR)/paros_pmu/
-	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF_DIR)/paros_pmu/paros_pmu_$$corner.spef; done
+	cp $(foreach view,.gds .lef .v _func.sdc _shift.sdc,$(HANDOFF_SOURCE_paros_pmu)/views/paros_pmu$(view)) $(HANDOFF_DIR)/paros_pmu/
+	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SOURCE_paros_pmu)/6_final.spef $(HANDOFF_DIR)/paros_pmu/paros_pmu_$$corner.spef; done
 	$(call handoff_timing,paros_pmu,$(HANDOFF_SRAM_LIBS) $(foreach slice,$(HANDOFF_SLICES),$(HANDOFF_DIR)/$(slice)/$(slice)_CORNER.lib))
 	@ls -l $(HANDOFF_DIR)/paros_pmu
 
 # Read every view of a level back, and hold the top's abstract to the
 # floorplan's notch as well
 HANDOFF_MACROS_paros_pmu := $(foreach lib,$(HANDOFF_SRAM_LIBS) $(foreach slice,$(HANDOFF_SLICES),$(HANDOFF_DIR)/$(slice)/$(slice)_CORNER.lib),--macro-lib $(lib))
-HANDOFF_NOTCH_paros_pmu := python3 scripts/check_lef_top.py $(HANDOFF_DIR)/paros_pmu/paros_pmu.lef $(HANDOFF_TOP)/reports/outline.txt
+HANDOFF_NOTCH_paros_pmu := python3 scripts/check_lef_top.py $(HANDOFF_DIR)/paros_pmu/paros_pmu.lef $(HANDOFF_SOURCE_paros_pmu)/reports/outline.txt
 define handoff_check
 handoff-check-$(1): handoff-$(1)
 	$(PYTHON_EXE) scripts/check_views.py $(1) $(HANDOFF_DIR)/$(1) --odb $(HANDOFF_SOURCE_$(1))/6_final.odb \

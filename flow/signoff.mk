@@ -15,10 +15,9 @@ SIGNOFF_FLAGS ?=
 # Each step is a make of its own, run into its log by scripts/signoff_step.sh,
 # and a failed step does not stop the run. Steps on one line run side by
 # side, each at its own pinned thread count: the slices together, then the
-# top's build and its ECO beside the slices' sign-off, then the sign-off of
-# the top and of the ECO'd top, whose check levels reads the slices' runs,
-# beside the own checks.
-SIGNOFF_TOP_THREADS ?= 6
+# top's build beside the slices' sign-off, then the top's sign-off, whose
+# check levels reads the slices' runs, beside the own checks.
+SIGNOFF_TOP_THREADS ?= 8
 STEP := scripts/signoff_step.sh $(SIGNOFF_WORK)
 
 signoff:
@@ -37,13 +36,12 @@ signoff:
 	 { $(STEP) build-top $(SIGNOFF_MAKE) top-views; \
 	   $(STEP) lef-top $(SIGNOFF_MAKE) top-check-lef; \
 	   $(STEP) floorplan-top $(SIGNOFF_MAKE) top-check-final; \
-	   $(STEP) release-rebuilt $(SIGNOFF_MAKE) release-rebuilt; \
-	   $(STEP) build-eco $(SIGNOFF_MAKE) eco-views; } & \
+	   $(STEP) pdn-check $(SIGNOFF_MAKE) pdn-check; \
+	   $(STEP) release-rebuilt $(SIGNOFF_MAKE) release-rebuilt; } & \
 	 wait
 
-# Sign off the top and the ECO'd top beside the own checks on the final layouts
+# Sign off the top beside the own checks on the final layouts
 	@$(STEP) paros_pmu signoff run signoff/paros_pmu.toml --out build/signoff/paros_pmu -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) & \
-	 $(STEP) paros_pmu-eco1 signoff run signoff/paros_pmu_eco1.toml --out build/signoff/paros_pmu-eco1 -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) & \
 	 { $(STEP) clock-table-south $(SIGNOFF_MAKE) paros_slice_south-clock-table; \
 	   $(STEP) clock-table-west $(SIGNOFF_MAKE) paros_slice_west-clock-table; \
 	   $(STEP) clock-table-top $(SIGNOFF_MAKE) top-timing; \
@@ -55,13 +53,7 @@ signoff:
 	 { $(STEP) xprop $(SIGNOFF_MAKE) xprop; \
 	   $(STEP) xprop-netlist $(SIGNOFF_MAKE) xprop-netlist CHECK_STAGE=6_final; \
 	   $(STEP) scan-shift $(SIGNOFF_MAKE) scan-shift; } & \
-	 { $(STEP) clock-table-eco $(SIGNOFF_MAKE) eco-timing; \
-	   $(STEP) flat-timing-eco $(SIGNOFF_MAKE) flat-timing-eco; \
-	   $(STEP) gated-share-eco $(SIGNOFF_MAKE) eco-gated-share; \
-	   $(STEP) vt-share-eco $(SIGNOFF_MAKE) eco-vt-share; \
-	   $(STEP) xprop-eco $(SIGNOFF_MAKE) eco-xprop; \
-	   $(STEP) xprop-netlist-eco $(SIGNOFF_MAKE) eco-xprop-netlist; \
-	   $(STEP) scan-shift-eco $(SIGNOFF_MAKE) eco-scan-shift; } & \
+	 $(STEP) pdn-repeat $(SIGNOFF_MAKE) pdn-repeat & \
 	 wait
 
 	@date -u +"signoff: finished %F %T UTC" | tee $(SIGNOFF_WORK)/finished.txt
@@ -91,7 +83,7 @@ clock-slew:
 # Own checks on their bad inputs
 SIGNOFF_SELFTESTS := slice-clock-table-test top-clock-table-test flat-timing-faults checks-selftest sync-proof-selftest \
                      top-check-lef-faults scan-shift-selftest clock-slew-test signoff-summary-test \
-                     handoff-selftest clock-table-doc-test release-rebuilt-test eco-frozen-check-test eco-checks-selftest
+                     handoff-selftest clock-table-doc-test release-rebuilt-test pdn-check-faults pdn-repeat-test
 
 signoff-selftest:
 	@failed=; for test in $(SIGNOFF_SELFTESTS); do \

@@ -73,10 +73,13 @@ top-floorplan: top-synth top-slices
 	    && $(TOP_ENV) IMAGE_DB=$(TOP_DIR)/2_floorplan.odb IMAGE_PNG=$(TOP_DIR)/2_floorplan.png \
 	      $(TOP_OPENROAD) -log $(TOP_DIR)/logs/2_image.log flow/top/image.tcl"
 
+# The grid's structure is checked before the stage keeps its database
 top-pdn: top-floorplan
 	$(TOP_STAGE) $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/.3_pdn.key \
-	  "$(TOP_DIR)/2_floorplan.odb flow/platform.tcl flow/top/setup.tcl flow/top/backend.tcl flow/top/pdn.tcl" -- \
-	  $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/3_pdn.log flow/top/pdn.tcl
+	  "$(TOP_DIR)/2_floorplan.odb flow/platform.tcl flow/top/setup.tcl flow/top/backend.tcl flow/top/pdn.tcl scripts/check_pdn_grid.py" -- \
+	  bash -c "$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP_DIR)/logs/3_pdn.log flow/top/pdn.tcl \
+	    && $(TOP_PYTHON) scripts/check_pdn_grid.py $(TOP_DIR)/3_pdn.odb $(TOP_DIR)/reports/pdn_straps.txt \
+	      | tee $(TOP_DIR)/reports/pdn_check.txt; exit \$${PIPESTATUS[0]}"
 
 top-ir: top-pdn
 	$(TOP_STAGE) $(TOP_DIR)/reports/ir.txt $(TOP_DIR)/.3_ir.key \

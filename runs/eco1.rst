@@ -210,3 +210,17 @@ What was not checked
   design that delayed the bit and ``irq`` alike by a cycle would pass it.
 - The ECO's own random-vector comparison is no proof; the sign-off's equiv
   check is.
+
+After release 1.2
+-----------------
+
+The ECO's stages, its patches and the ``paros_pmu-eco1`` configuration
+describe release 1.2, and they stay buildable at commit 3b347c7. Check out
+that commit to run ``make eco`` or the ECO's sign-off again.
+
+They were removed at release 2.0, because release 2.0's RTL holds the
+change itself and its top is built from the RTL like any other release.
+
+A next ECO starts from those stages as they are at 3b347c7. You bring them
+back with their make targets and their own sign-off configuration, and run
+them on release 2.0's routed top in place of release 1.1's.

@@ -16,23 +16,6 @@ paros_pmu,setup_slack_ns,0.033651
 paros_pmu,synth_cells,13441
 paros_pmu,timed_endpoints,13782
 paros_pmu,wire_length_um,273572
-paros_pmu-eco1,bench_count_rate,48
-paros_pmu-eco1,bench_drain_cycles_per_counter,1
-paros_pmu-eco1,bench_window_end_ns,3679
-paros_pmu-eco1,bench_window_start_ns,1757.1
-paros_pmu-eco1,cell_area_um2,2971.02
-paros_pmu-eco1,core_area_um2,82999.2
-paros_pmu-eco1,die_area_um2,83275.4
-paros_pmu-eco1,excepted_endpoints,392
-paros_pmu-eco1,exceptions,22
-paros_pmu-eco1,hold_slack_ns,0.000678
-paros_pmu-eco1,max_delays_ns,4.509
-paros_pmu-eco1,period_ns,1
-paros_pmu-eco1,power_mw,111.136
-paros_pmu-eco1,setup_slack_ns,0.033285
-paros_pmu-eco1,synth_cells,13491
-paros_pmu-eco1,timed_endpoints,13790
-paros_pmu-eco1,wire_length_um,277183
 paros_slice_south,bench_count_rate,48
 paros_slice_south,bench_drain_cycles_per_counter,1
 paros_slice_south,bench_window_end_ns,3679

@@ -26,13 +26,10 @@ check() {
   fi
 }
 
-# Make the ECO's patched copy of the design for its own configuration
-make eco-sources > "$out/eco-sources.log" 2>&1 || { echo "ci: FAIL eco-sources"; tail -n 20 "$out/eco-sources.log"; }
-
 # Start the source sign-off of every level in the background. Each run
 # exits non-zero only on SIGNOFF FAIL or ERROR; open items stand in
 # signoff/pending.
-for level in paros_slice_south paros_slice_west paros_pmu paros_pmu_eco1; do
+for level in paros_slice_south paros_slice_west paros_pmu; do
   echo "ci: start signoff-$level in the background"
   ( signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 3 --out "build/signoff_ci/$level" \
       > "$out/sources-$level.log" 2>&1
@@ -62,6 +59,9 @@ check early-top make top-early-synth
 # Top floorplan check on the placed top, with its bad input
 check top-floorplan make top-check top-check-faults
 
+# Top grid structure, with its bad inputs
+check top-grid make pdn-check pdn-check-faults
+
 # Own checks and their bad inputs
 check xprop make xprop
 check checks-selftest make checks-selftest
@@ -71,7 +71,7 @@ check probes-selftest make bench-probes-selftest
 # Collect the sign-off verdicts
 echo "ci: waiting for the source sign-off runs"
 wait
-for level in paros_slice_south paros_slice_west paros_pmu paros_pmu_eco1; do
+for level in paros_slice_south paros_slice_west paros_pmu; do
   status=$(cat "$out/sources-$level.status" 2>/dev/null || echo 1)
   check "signoff-$level" bash -c "cat $out/sources-$level.log; exit $status"
   grep -E "^(PASS|FAIL|ERROR|OPEN|N/A)|SIGNOFF|fail " "$out/sources-$level.log" | sed "s/^/ci: $level: /"

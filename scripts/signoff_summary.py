@@ -8,20 +8,16 @@ import os
 import re
 import sys
 
-LEVELS = ["paros_slice_south", "paros_slice_west", "paros_pmu", "paros_pmu-eco1"]
+LEVELS = ["paros_slice_south", "paros_slice_west", "paros_pmu"]
 
-# Steps of make signoff, in order, with the file that each build leaves.
-# A step named CHECK-eco is the own check CHECK on the ECO'd top.
-STEPS = ["build-south", "build-west", "build-top", "lef-top", "floorplan-top", "release-rebuilt", "build-eco"] + LEVELS + [
+# Steps of make signoff, in order, with the file that each build leaves
+STEPS = ["build-south", "build-west", "build-top", "lef-top", "floorplan-top", "pdn-check", "release-rebuilt"] + LEVELS + [
     "clock-table-south", "clock-table-west", "clock-table-top", "flat-timing", "sync-proof", "gated-share", "vt-share",
-    "clock-slew", "xprop", "xprop-netlist", "scan-shift",
-    "clock-table-eco", "flat-timing-eco", "gated-share-eco", "vt-share-eco", "xprop-eco", "xprop-netlist-eco",
-    "scan-shift-eco"]
+    "clock-slew", "xprop", "xprop-netlist", "scan-shift", "pdn-repeat"]
 BUILT = {
     "build-south": "build/paros_slice_south/views/paros_slice_south.gds",
     "build-west": "build/paros_slice_west/views/paros_slice_west.gds",
     "build-top": "build/paros_pmu/views/paros_pmu.gds",
-    "build-eco": "build/paros_pmu_eco1/views/paros_pmu.gds",
 }
 FLAT_RUNS = ["func SS", "func FF", "shift SS", "shift FF"]
 
@@ -274,7 +270,6 @@ def judge_level(level, step, pending):
 def judge(name, step, pending):
     if name in LEVELS:
         return judge_level(name, step, pending)
-    check = name[:-len("-eco")] if name.endswith("-eco") else name
     if name in BUILT:
         state, figure = judge_build(name, step)
     elif name == "lef-top":
@@ -283,17 +278,21 @@ def judge(name, step, pending):
         state, figure = judge_check_script(step, "check_floorplan_top")
     elif name in ("clock-table-south", "clock-table-west"):
         state, figure = judge_slice_table(step)
-    elif check in ("clock-table-top", "clock-table"):
+    elif name == "clock-table-top":
         state, figure = judge_top_table(step)
-    elif check == "flat-timing":
+    elif name == "flat-timing":
         state, figure = judge_flat(step)
-    elif check in ("sync-proof", "gated-share", "vt-share"):
-        state, figure = judge_lines(step, check)
+    elif name in ("sync-proof", "gated-share", "vt-share"):
+        state, figure = judge_lines(step, name)
     elif name == "release-rebuilt":
         state, figure = judge_lines(step, "release_hashes")
+    elif name == "pdn-check":
+        state, figure = judge_lines(step, "check_pdn_grid")
+    elif name == "pdn-repeat":
+        state, figure = judge_lines(step, "pdn_repeat")
     elif name == "clock-slew":
         state, figure = judge_slew(step)
-    elif check in ("xprop", "xprop-netlist"):
+    elif name in ("xprop", "xprop-netlist"):
         state, figure = judge_xprop(step)
     else:
         state, figure = judge_other(step)

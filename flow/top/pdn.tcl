@@ -42,12 +42,33 @@ puts "pdn: mesh pitch $mesh_pitch um, M8 offset [format %.3f $m8_offset], M9 off
 # a wide M8-M9 mesh that carries the current from the feed points. The grid
 # has no supply pins here, so that the drop is judged from the feed points
 # and not from every M9 strap.
+#
+# pdngen repairs any rail or strap piece that has nothing above it with a
+# strap of its own choosing, and where more than one of its shapes meets the
+# repair's edge the place follows the process's memory layout. So every
+# channel between macro grids gets M5, M6 and M7 pairs from the sets below,
+# each set's offset chosen so that no track runs within 0.2 um of a macro
+# grid's or an obstruction's edge, and scripts/check_pdn_grid.py fails the
+# stage on any strap off these tracks. The second M5 set serves the
+# histogram lanes' channels, the second M6 set the strip above slice 3, and
+# the thin M7 sets the channels between the banks and beside the slices.
+set core_straps {
+  {M5 0.12 0.072 10.8 3.528}
+  {M5 0.12 0.072 10.8 9.024}
+  {M6 0.288 0.096 10.8 2.7}
+  {M6 0.288 0.096 10.8 7.968}
+  {M7 0.544 0.096 21.6 5.4}
+  {M7 0.288 0.096 21.6 1.608}
+  {M7 0.288 0.096 21.6 14.424}
+  {M7 0.288 0.096 21.6 19.728}
+}
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 5.4
+foreach strap $core_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
@@ -67,8 +88,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The banks' supply pins run across them on M4. Dense M5, M6 and M7 straps
 # over each bank reach the mesh however narrow the bank is, and no top
 # signal needs those layers there.
+set sram_halo 1
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_128x64} \
-  -voltage_domains CORE -halo {1 1 1 1}
+  -voltage_domains CORE -halo [lrepeat 4 $sram_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid sram -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
@@ -80,8 +102,9 @@ add_pdn_connect -grid sram -layers {M7 M8}
 # Slice grid
 # Each slice brings its supply up to M5 straps. Over the slices M6 and M7
 # carry no top signals, so they take dense straps for the slices' current.
+set slice_halo 0.5
 define_pdn_grid -name slice -macro -cells {paros_slice_south paros_slice_west} \
-  -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+  -voltage_domains CORE -halo [lrepeat 4 $slice_halo]
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid slice -layers {M5 M6}
@@ -133,5 +156,18 @@ puts "pdn: dropped $dropped vias with cuts outside their metal"
 foreach net {VDD VSS} {
   check_power_grid -net $net -dont_require_terminals -error_file $out_dir/reports/pdn_$net.txt
 }
+
+# List the core straps and the macro grids' halos for the grid check
+set straps_file [open $out_dir/reports/pdn_straps.txt w]
+foreach strap $core_straps {
+  puts $straps_file "strap $strap"
+}
+foreach master {fakeram_256x64 fakeregfile_128x64} {
+  puts $straps_file "halo $master $sram_halo"
+}
+foreach master {paros_slice_south paros_slice_west} {
+  puts $straps_file "halo $master $slice_halo"
+}
+close $straps_file
 
 write_db $out_dir/3_pdn.odb
