@@ -164,7 +164,7 @@ top-cts: top-scan top-latency
 # Repair the mode func at both corners, then hold in the mode shift
 top-repair: top-cts
 	$(TOP_STAGE) $(TOP_DIR)/5_cts.odb $(TOP_DIR)/.5_cts.key \
-	  "$(TOP_DIR)/5_2_tree.odb $(TOP_BACKEND) flow/top/repair.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SLICE_FAST_LIBS)" -- \
+	  "$(TOP_DIR)/5_2_tree.odb $(TOP_BACKEND) flow/top/corners.tcl flow/top/report.tcl flow/top/repair.tcl $(TOP_SDC) $(TOP_SLICE_LIBS) $(TOP_SLICE_FAST_LIBS)" -- \
 	  bash -c "$(TOP_ENV) REPAIR_INPUT=5_2_tree.odb REPAIR_OUTPUT=5_3_func.odb REPAIR_MODE=func \
 	      REPAIR_NAME=5_3_func REPAIR_PARASITICS=placement \
 	      $(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_3_func.log flow/top/repair.tcl \
@@ -175,7 +175,7 @@ top-repair: top-cts
 
 top-grt: top-repair
 	$(TOP_STAGE) $(TOP_DIR)/6_1_grt.odb $(TOP_DIR)/.6_1_grt.key \
-	  "$(TOP_DIR)/5_cts.odb $(TOP_BACKEND) flow/top/corners.tcl flow/top/report.tcl flow/top/route.tcl constraints/pmu_func.sdc" -- \
+	  "$(TOP_DIR)/5_cts.odb $(TOP_BACKEND) flow/top/corners.tcl flow/top/report.tcl flow/top/clock_procs.tcl flow/top/route.tcl constraints/pmu_func.sdc" -- \
 	  $(TOP_ENV) ROUTE_STEP=global $(TOP_OPENROAD) -log $(TOP_DIR)/logs/6_1_grt.log flow/top/route.tcl
 	@cat $(TOP_DIR)/reports/6_1_grt_slack.txt
 
@@ -199,7 +199,7 @@ TOP_GDS_EMPTY := $(if $(word 2,$(TOP_SLICE_GDS)),fake.*,(fake|paros_slice).*)
 # mode shift. Each round extracts in a session of its own.
 define top_eco
 	$(TOP_STAGE) $(TOP_DIR)/$(2).odb $(TOP_DIR)/.$(2).key \
-	  "$(TOP_DIR)/$(1).odb $(TOP_BACKEND) flow/top/corners.tcl flow/top/report.tcl flow/top/eco.tcl $(TOP_SDC)" -- \
+	  "$(TOP_DIR)/$(1).odb $(TOP_BACKEND) flow/top/corners.tcl flow/top/report.tcl flow/top/clock_procs.tcl flow/top/eco.tcl $(TOP_SDC)" -- \
 	  bash -c "for step in extract repair; do \
 	      $(TOP_ENV) ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_REPAIRS='$(4)' ECO_STEP=\$$step \
 	        $(TOP_OPENROAD) -log $(TOP_DIR)/logs/$(2)_\$$step.log flow/top/eco.tcl || exit 1; \

@@ -67,3 +67,12 @@ proc widen_quadrant_hold {mode margin} {
     }
   }
 }
+
+# Derate the slices' arcs early in this session
+# The slices' fast views give about 10 ps more clock-to-output than flat
+# timing reads through the slice (slice 0's sample data into histogram
+# lane 0: 147.3 ps through the view, 137.7 ps flat), so while hold is
+# repaired 0.88 takes the place of the constraints' 0.95 on the slices.
+proc widen_slice_output_hold {} {
+  set_timing_derate -early -cell_delay 0.88 [get_cells u_slice*]
+}

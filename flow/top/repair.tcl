@@ -20,6 +20,7 @@ set ::clock_tree_built 1
 read_sdc constraints/pmu_$mode.sdc
 free_gate_test_enable $mode
 widen_quadrant_hold $mode $quadrant_hold_margin
+widen_slice_output_hold
 set name $::env(REPAIR_NAME)
 report_top_stage $out_dir/reports/${name}_before
 
