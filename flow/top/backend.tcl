@@ -30,6 +30,12 @@ set branch_end_cell BUFx4_ASAP7_75t_L
 set trunk_step 90.0
 set clock_wire_layer M5
 
+# Clock routing layers
+# The trees are built and balanced on M4 to M7. Left free, the global
+# router put 132 um of the trunk's root net on M2 and M3 once the grid
+# took more of M5, and every branch read about 28 ps later routed.
+set clock_route_layers M4-M7
+
 # Leaf trees
 # A leaf and its registers may span leaf_span (um, width plus height). On
 # the routed second pass every leaf within 40 um read at most 31 ps of clock

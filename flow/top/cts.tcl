@@ -7,7 +7,7 @@ source $set_rc_tcl
 set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.4e-01
 set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.4e-01
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock $clock_route_layers
 set_dont_use [concat $dont_use_cells $dont_map_cells DFFASRHQN*]
 
 # Time the clocks as they are built

@@ -9,6 +9,7 @@ set prefix $out_dir/$::env(ECO_OUTPUT)
 set repairs $::env(ECO_REPAIRS)
 read_db $out_dir/$::env(ECO_INPUT).odb
 source flow/top/corners.tcl
+set_routing_layers -signal M2-M7 -clock $clock_route_layers
 
 # Extract the routed wires in a session of their own
 # Extraction drops the router's patches from the database in memory, so a

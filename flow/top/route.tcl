@@ -13,6 +13,7 @@ if {$step eq "global"} {
 }
 source flow/top/corners.tcl
 set_global_routing_layer_adjustment M2-M7 $route_layer_adjustment
+set_routing_layers -signal M2-M7 -clock $clock_route_layers
 
 # Read the constraints with the tree built
 # The mean clock arrival that the port budgets count from is measured on
