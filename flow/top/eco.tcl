@@ -64,13 +64,21 @@ foreach gate $bank_gates {
   }
 }
 
+# Hold margin of the round
+# The mode shift is repaired to 2 ps, the release's hold aim, and not to
+# the placed repair's margin: at 10 ps its round put a 69 ps delay cell on
+# trace_ready's input, whose shift hold was +6.4 ps at FF, and the func
+# paths from that input into the trace reader's skid registers then missed
+# setup at SS by 65.8 ps.
+set round_hold_margin [expr {$::env(ECO_MODE) eq "shift" ? 2.0 : $hold_margin}]
+
 # Keep a layout that already meets timing with the hold margin
 # Routing takes a few ps of hold from the placed repair's margin: the mode
 # shift came out of routing at +0.6 ps and was left there.
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slews [sta::max_slew_violation_count]
-if {($setup >= 0 || "setup" ni $repairs) && $hold >= $hold_margin && ($slews == 0 || "slew" ni $repairs) && !$late} {
+if {($setup >= 0 || "setup" ni $repairs) && $hold >= $round_hold_margin && ($slews == 0 || "slew" ni $repairs) && !$late} {
   puts [format "eco: setup %.1f ps, hold %.1f ps and %d slew misses need no %s repair" $setup $hold $slews $repairs]
   file copy -force $out_dir/$::env(ECO_INPUT).odb $prefix.odb
   exit
@@ -173,7 +181,7 @@ if {"slew" in $repairs} {
 if {"setup" in $repairs} {
   repair_timing -setup -repair_tns 100
 }
-repair_hold -hold_margin $hold_margin
+repair_hold -hold_margin $round_hold_margin
 
 # Place only new and resized cells
 # Unchanged cells are locked, so that their wires stay valid.
