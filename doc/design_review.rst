@@ -6,7 +6,10 @@ by working concrete cases through it, and every fault below was shown with a
 failing case. Rows R1 to R12 come from that review, rows S1 to S4 from a
 later reading of the plan, rows S5 to S8 from the model, the RTL and the
 first placement, rows S9 and S10 from the first routed pass, rows S11
-to S13 from the second, and row S14 from the release run's flat timing. The specification carries each fix. A run named
+to S13 from the second, row S14 from the release run's flat timing, row
+S15 from the rebuild of release 1.1, and rows S16 to S19 from the plan of
+release 2.0. The specification, the flow or the release checks carry each
+fix. A run named
 test=NAME is the top-level testbench run with ``+test=NAME``.
 
 .. list-table::
@@ -289,3 +292,54 @@ test=NAME is the top-level testbench run with ``+test=NAME``.
        there too, the slices' shift repair changed and their event inputs
        missed setup at SS by 0.3 and 2.6 ps.
      - make sync-proof and its self-test, make flat-timing
+   * - S15
+     - The top's grid stage gave one of two grids from the same inputs. Its
+       core VSS M5 strap ran 12 nm from histogram lane 3's grid edge and was
+       cut, and pdngen filled the channel with a repair strap whose place it
+       takes from the order of an R-tree query, which follows the process's
+       memory layout. An environment variable that nothing reads moved the
+       strap 96 nm, and release 1.1 was not rebuilt bit for bit. Release
+       1.1's grid held 27 repair strap segments in all.
+     - high
+     - The core grid's strap sets put a pair of each net in every channel
+       between macro grids and no track within 0.2 um of a macro grid's or
+       an obstruction's edge, so pdngen repairs nothing. The grid stage
+       fails on any strap off its track or any track near an edge.
+     - make pdn-check (in the grid stage) and pdn-check-faults, make
+       pdn-repeat and pdn-repeat-test
+   * - S16
+     - The first repeat check of the grid stage compared its runs with one
+       another, and its planted fault moved a strap in every run. The runs
+       then agreed, so the check passed on its own bad input.
+     - medium
+     - Every run is compared with the build's own grid database, and the
+       planted copy of the stage moves a strap only when ``OLDPWD`` is 14
+       characters long, which the check must name.
+     - make pdn-repeat-test
+   * - S17
+     - Release 1.1's reference hashes came from a rebuild whose grid no
+       later run gave, so a rebuild that was right could fail against them.
+     - medium
+     - The top's hashes of a release are written only from a build from an
+       empty folder, at the release run's thread counts, in which
+       pdn-check and pdn-repeat passed, and the manifest names that build.
+     - make release-rebuilt in the release run
+   * - S18
+     - Taking ECO 1 into the RTL removed its patches, while its stages,
+       configuration, self-tests and summary rows stayed, so ``make ci`` and
+       ``make signoff`` would have run targets that could not work.
+     - medium
+     - The ECO's stages, targets, self-tests and summary rows are removed
+       at release 2.0. They stay buildable at commit 3b347c7, from which a
+       next ECO starts.
+     - make ci and make signoff-selftest, whose lists name no ECO target,
+       and the sign-off summary
+   * - S19
+     - An aim of 2 ps of hold everywhere included the slices' own paths,
+       which release 2.0 does not rebuild. The south slice meets hold on its
+       event inputs by 0.17 ps, so the aim could not be met.
+     - low
+     - The aim covers the top's own sign-off and the paths of flat timing
+       that start or end in the top. The slices keep release 1.1's
+       margins.
+     - the top's sign-off (hold) and make flat-timing

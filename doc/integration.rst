@@ -9,30 +9,64 @@ budgets are given in the Paros-PMU specification, the ports, registers and
 resets in the Paros-PMU interface, and the insertion delay of every clock
 region in the Paros-PMU clock table.
 
-Release 1.2 delivers the top as changed by a functional ECO on the routed
-top of release 1.1, and the slices of release 1.1 unchanged. The ECO adds
-``IRQ_STATUS`` bit 6 (snapshot completed) and its enable, and sets the
-revision in ``ID`` to 0x02 (Paros-PMU interface, Control and status
-registers). It changes no port, pin, outline or placed cell of release 1.1:
-it adds 286 cells in free sites of the top, sweeps 107 cells that drive
-nothing once it is in, and puts its two new registers on scan chain 16.
-Every view of the top below is that of the ECO'd top. The masks of release
-1.2 are the ECO on release 1.1's routed top as built: a rebuild of release
-1.1 from an empty build folder can place one VSS M5 strap segment of the
-top's power grid 96 nm away and route 6 signal nets around it, because
-OpenROAD's grid generator does not give the same grid in every process
-(see the release run record, Release 1.1 not rebuilt bit for bit). The
-hand-off built on release 1.1's own grid and the hand-off of the release run
-have the same slices, and for the top the same netlist, Liberty views and
-constraints, byte for byte; the top's GDS, the obstructions of its LEF and
-its SPEF differ at that strap, and the sign-off figures are the same.
+Release 2.0 delivers a top rebuilt from its RTL on release 1.1's
+floorplan, pins, macro places and clock plan, and the slices of release 1.1
+unchanged. What changed for chip integration is listed in Changes in
+release 2.0, below. Release 2.0 is not signed off until its release run has
+been made (see the README's Status).
 
 Unless a figure names another run, it comes from the routed databases of
-release 1.1 (``make signoff`` at commit 8b43369, rebuilt with the same
-sign-off figures from an empty build folder at commit 3b90b49). The ECO
-moves the top's sign-off slack in the mode func by less than 1 ps, and the
-release run record compares the two tops' sign-off figures (Figures of
-the two tops).
+release 1.1 (``make signoff`` at commit 8b43369). Where release 2.0 moved
+a figure, Changes in release 2.0 gives the new one, from the reference
+build of release 2.0 (``make signoff`` at commit 40adec4, see the release
+run record, Release 2.0).
+
+Changes in release 2.0
+----------------------
+
+Nothing changes at the ports: the same ports, pins, pin layers, outline,
+notch and feed pads as in release 1.1, and the same timing constraints and
+port budgets. The slices' views are release 1.1's.
+
+- The revision in ``ID`` bits 15:8 reads 0x03. ``IRQ_STATUS`` and
+  ``IRQ_ENABLE`` bit 6 (snapshot completed) is built in, as release 1.2's
+  ECO specified it (Paros-PMU interface, Control and status registers).
+- The top's power grid has two M5, two M6 and four M7 strap sets where
+  release 1.1 had one each, so that every channel between macros holds a
+  strap pair of each net on those layers (see Supply and power grid). The
+  M8 and M9 mesh and the feed pads are unchanged. In the top's LEF the
+  obstructions still cover the L on every layer, while the ``VDD`` and
+  ``VSS`` pin shapes and the via definitions follow the new straps (the
+  ``VDD`` pin holds 210 M7 shapes against 136 in release 1.1).
+- The figures that moved are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0 reference build
+   * - ``prof_clk`` insertion from the top pin, skew
+     - 447.1 ps, 94.6 ps
+     - 476.1 ps, 94.2 ps
+   * - top's routed setup and hold in sign-off
+     - +33.7 ps, +0.7 ps
+     - +6.6 ps, +2.5 ps (func SS setup, shift FF hold)
+   * - flat timing, hold on paths that start or end in the top
+     - +0.9 ps (func FF), +0.7 ps (shift FF)
+     - +6.4 ps (func FF), +2.5 ps (shift FF)
+   * - top's static drop
+     - 1.83% (VDD), 2.06% (VSS)
+     - 1.29% (VDD) and 1.97% (VSS)
+   * - top's placed cells
+     - 23,397
+     - 23,386
+   * - gate enable slack at the top, at least
+     - 541.1 ps
+     - 448.2 ps
+   * - SLVT share of the design
+     - 10.6%
+     - 10.1%
 
 Hand-off views
 --------------
@@ -511,9 +545,13 @@ configuration lists those points.
    * - Level
      - Grid
    * - top
-     - M1 and M2 rails, M5 and M6 straps every 10.8 um, M7 straps every
-       21.6 um, M8 and M9 straps 1.6 um wide and 1 um apart, a pair every
-       5.4 um, so that every pad covers three M9 straps of its own net
+     - M1 and M2 rails; M5 straps in two sets every 10.8 um (offsets 3.528
+       and 9.024 um), M6 straps in two sets every 10.8 um (2.7 and
+       7.968 um), M7 straps every 21.6 um (0.544 um wide at 5.4 um, and
+       0.288 um wide at 1.608, 14.424 and 19.728 um); M8 and M9 straps
+       1.6 um wide and 1 um apart, a pair every 5.4 um, so that every pad
+       covers three M9 straps of its own net. Every channel between macros
+       holds a pair of each net on M5, M6 and M7
    * - top, over the slices
      - M6 straps every 2.7 um and M7 straps every 5.4 um down to the
        slices' M5 pins
@@ -670,8 +708,8 @@ powers, and are estimates:
 Limitations
 -----------
 
-These hold for release 1.2 as for release 1.1, since the ECO changes none
-of them.
+These hold for release 2.0, with the figures that moved given here and in
+Changes in release 2.0.
 
 The quadrant inputs count their budget from the ``ev_clk{q}`` edge at the
 top's pin, and the block pays for it in delay cells (see Quadrant inputs).
@@ -690,19 +728,20 @@ the quadrant's launching registers against the slices' registers instead,
 every quadrant input misses setup at SS, by up to 143.8 ps (``make
 flat-timing-quadrant-mean``, see Quadrant inputs).
 
-Some hold margins are thin. At the top, hold in the mode shift at FF is
-met by +0.7 ps (the AHB read data, ``bridge_response[16]_reg`` to
-``ahb_rdata[16]_reg``), and flat func timing at FF by +0.9 ps (slice 0's
-sample data into histogram lane 0). The south slice meets setup on its
+Some margins are thin. In release 2.0 the top's own hold in the mode shift
+at FF is +2.1 ps, flat timing's hold on paths into or out of the top +2.5
+ps (shift FF), and the top's setup at SS +6.4 ps (``trace_ready`` into the
+trace reader's skid registers). The south slice meets setup on its
 event inputs by +0.18 ps and hold by +0.17 ps. Those inputs have almost no
 window, and any change to a slice's layout can break it (see the release
 run record, Shift-mode synchronizer crossings).
 
-The ``prof_clk`` skew is 94.6 ps against the 100 ps limit, and 94.5 ps on
-the ECO'd top in the release run of release 1.2 (commit 3b347c7, ``make
-eco-timing``). The histogram banks' SRAM branch reads about 55 ps later
-after routing than when the tree was balanced on the placement's wire
-estimate.
+The ``prof_clk`` skew is 94.2 ps against the 100 ps limit in release 2.0
+(94.6 ps in release 1.1). Balancing the SRAM branches on global-route and
+extracted wires took the histogram banks from 445.2 to 436.7 ps, and the
+latest sinks are now bank group A's address registers at 476.1 ps, which
+stand 40 um west of their banks along the band's top edge, 22 um from
+their leaf buffer.
 
 The slices' Liberty views that the top's own flow reads are scalar and
 built with an ideal input edge. They read the quadrant capture 13.7 ps
@@ -727,8 +766,8 @@ What the hand-off leaves out
 - A power intent file. The block has a single always-on supply.
 - Timing of the capture cycle between domains.
 
-Every level of these views is signed off (SIGNOFF PASS in the release run
-of release 1.2, the top as ``paros_pmu-eco1``),
-and flat timing across the hierarchy passes in both modes at SS and FF,
+The views of release 1.1 are signed off (SIGNOFF PASS in its release run).
+Release 2.0's top passed every sign-off check but record in its reference
+build, and is signed off once its release run passes. In both, flat timing across the hierarchy passes in both modes at SS and FF,
 with the quadrant budget counted from the pin and the synchronizer
 exception of the mode shift described above.

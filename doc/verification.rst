@@ -83,7 +83,9 @@ figures.
        against the model
    * - irq
      - the interrupt flags, ``IRQ_STATUS`` and ``IRQ_ENABLE``, and a clear
-       that meets a set
+       that meets a set; the snapshot-complete bit set with ``SNAP_COUNT``
+       on completed and timed-out drains, its enable, and clears before, on
+       and after the completing edge
    * - corners
      - reset values, read-only registers, bus corners, the sampler, slice
        windows, bank readout, absent slices, slice timing, and an issue and
@@ -151,6 +153,21 @@ floorplan IR and the clock table document by hand.
      - the top's static IR on the floorplan, and the feed points for sign-off
    * - ``make clock-table-doc``
      - the Paros-PMU clock table from the routed databases
+   * - ``make pdn-check``, ``make pdn-check-faults``
+     - the top's grid: every core strap on a track of its set and no track
+       within 0.2 um of a macro grid's or an obstruction's edge (the grid
+       stage runs it too), and its bad inputs, a strap moved 96 nm and
+       release 1.1's strap sets
+   * - ``make pdn-repeat``, ``make pdn-repeat-test``
+     - the top's grid stage repeated under 14 process states (full and
+       empty environment, ``OLDPWD`` of several lengths, with and without
+       the slices' views, 1, 4 and 8 threads, two output folder names), each
+       grid equal to the build's, and a planted copy of the stage that moves
+       a strap at one setting, which the check must name
+   * - ``make release-rebuilt``
+     - the netlists, layouts and parasitics of every level against the
+       release's hashes: the slices against release 1.1's, the top against
+       release 2.0's (``runs/release_2_0.sha256``)
    * - ``make signoff-selftest``
      - each own check on its bad input
 
@@ -160,17 +177,17 @@ own limit (60 ps at TT) applies. In the release run of release 1.1 (``make
 signoff`` at commit 8b43369) the sign-off's clocks check read at most
 28.8 ps at the top (bank group B) and 27.9 ps in the slices.
 
-The ECO's own checks are listed in the run record ECO 1: snapshot-complete
-interrupt (Sign-off and targets), and the check that release 1.1 is
-rebuilt in the release run record (The grid stage in the flow).
+The release run record gives the grid checks' cause (Release 2.0, The
+grid's cause and fix). The checks of release 1.2's ECO are in the run
+record ECO 1: snapshot-complete interrupt, at commit 3b347c7.
 
 Coverage and mutants
 --------------------
 
 The sign-off measures line and branch coverage of the sign-off bench and
 draws 30 general and 20 control mutants at each level. The figures below
-are from the release run of release 1.2 (``make signoff`` at commit 3b347c7
-from an empty build folder).
+are from the reference build of release 2.0 (``make signoff`` at commit
+40adec4).
 
 .. list-table::
    :header-rows: 1
@@ -186,11 +203,6 @@ from an empty build folder).
      - 93.3%, 28 of 30
      - 100%, 20 of 20
    * - ``paros_pmu``
-     - 100%, 920 of 920
-     - 99.8%, 424 of 425
-     - 93.3%, 28 of 30, one more proved equivalent
-     - 95.0%, 19 of 20, one more proved equivalent
-   * - ``paros_pmu-eco1``
      - 100%, 924 of 924
      - 99.8%, 427 of 428
      - 93.3%, 28 of 30, one more proved equivalent
@@ -237,17 +249,17 @@ release 1.2 (commit 3b347c7):
        within three cycles, before the rule applies, so no run of that bench
        can reach the case; its epoch run now drives the late drain that the
        probe stalls, and checks the snapshots at the ports
-   * - ``paros_pmu`` and ``paros_pmu-eco1``
+   * - ``paros_pmu``
      - the merge's ``|taken`` inverted (``rtl/top/paros_merge.sv``, line 47)
      - not killed: the first record after an idle gap then waits one cycle,
        which the top's ports show only as timing that the interface leaves
        free; the probe bench catches it
-   * - ``paros_pmu`` and ``paros_pmu-eco1``
+   * - ``paros_pmu``
      - slice 3's sampler region enable stuck at 1
        (``rtl/slice/paros_slice_region.sv``, line 13)
      - the slices' gate-enable survivor above, seen from the top: equivalent
        by the same reasoning, caught by the probe bench
-   * - ``paros_pmu`` and ``paros_pmu-eco1``
+   * - ``paros_pmu``
      - the histogram lane's ``!flush`` stuck at 1
        (``rtl/top/paros_histogram_lane.sv``, line 79)
      - equivalent by reasoning, not by the sign-off's proof (which did not
@@ -267,11 +279,10 @@ killed in release 1.2 by the corners run's issue and return across tick
 What is not checked
 -------------------
 
-- The ECO's testbench patch checks the new interrupt bit's set edge against
+- The sign-off bench checks the snapshot-complete bit's set edge against
   ``SNAP_COUNT`` only by reads, because no port shows the edge that
   increments ``SNAP_COUNT``. A design that delayed the bit and ``irq`` alike
-  by a cycle would pass it (run record ECO 1: snapshot-complete interrupt,
-  What was not checked).
+  by a cycle would pass it.
 - The survivors above that are called equivalent by reasoning have no
   formal proof at the top's ports. The sign-off's proof did not decide the
   histogram lane's.

@@ -8,6 +8,10 @@ release 1.1 are treated as taped out, so the change is made on the routed
 top of release 1.1 rather than by building the top again. The frozen RTL and
 flow still rebuild release 1.1, and ``make eco`` runs the ECO on that build.
 
+This record describes release 1.2 at commit 3b347c7. The patches, stages,
+targets and configuration that it names are found at that commit, not in
+later ones (see After release 1.2).
+
 The patch
 ---------
 

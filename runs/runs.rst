@@ -371,3 +371,47 @@ with ideal clocks until the clock tree is built; hold is at FF once it is.
      - 0 router markers, drc and lvs pass
      - 2,971 um2 of cells at the ECO'd top
      - release.rst
+   * - grid without repair straps, trial build of release 2.0's RTL and grid with release 1.1's clock and repair scripts
+     - 2c17875
+     - paros_pmu
+     - routed to GDS; clock table 498.6 ps insertion, 101.0 ps skew (over the limit), the trunk's root net with 132 um on M2 and M3
+     - -3.6 after routing, before the ECO rounds
+     - -5.7
+     - -12.3 after routing, before the ECO rounds
+     - 0
+     - 0 after routing
+     - 
+     - release.rst
+   * - SRAM branches balanced on global-route and extracted wires, hold repaired to the margin, on release 1.1's grid
+     - 934a4e9 (scripts), 3b347c7 (rest)
+     - paros_pmu
+     - routed, clock table 431.7 ps insertion, 80.4 ps skew; signoff run --only timing passes
+     - +33.6 (sign-off timing)
+     - 0
+     - +7.9 (sign-off timing, every mode and corner)
+     - 0
+     - 0
+     - 
+     - release.rst
+   * - reference build of release 2.0, first pass
+     - 23099b9
+     - all three
+     - views; pdn-check and pdn-repeat (14 settings) pass; clock table 476.1 ps, 94.3 ps
+     - -65.8 (top flow, trace_ready into the skid registers); flat -53.9
+     - -2635.0
+     - +4.0 shift FF (top flow)
+     - 0
+     - 0
+     - 
+     - release.rst
+   * - reference build of release 2.0, second pass in the same folder
+     - 40adec4
+     - all three
+     - sign-off SIGNOFF PASS at both slices; at the top 29 checks pass and record fails (setup 6.6 ps against release 1.1's recorded 33.7 ps); every own check passes; release hashes written
+     - +6.4 (top flow); flat +12.7 (func SS, inside slice 2), +18.2 on prof_clk
+     - 0
+     - +6.4 func FF, +2.1 shift FF (top flow); flat +2.5 (shift FF)
+     - 0
+     - drc and lvs pass
+     - 
+     - release.rst
