@@ -48,7 +48,8 @@ port budgets. The slices' views are release 1.1's.
      - Release 2.0 reference build
    * - ``prof_clk`` insertion from the top pin, skew
      - 447.1 ps, 94.6 ps
-     - 476.1 ps, 94.2 ps
+     - 476.1 ps, 94.2 ps in the top's clock table and 102.6 ps over every
+       sink of the hierarchy (over the 100 ps limit)
    * - top's routed setup and hold in sign-off
      - +33.7 ps, +0.7 ps
      - +6.6 ps, +2.5 ps (func SS setup, shift FF hold)
@@ -736,8 +737,10 @@ event inputs by +0.18 ps and hold by +0.17 ps. Those inputs have almost no
 window, and any change to a slice's layout can break it (see the release
 run record, Shift-mode synchronizer crossings).
 
-The ``prof_clk`` skew is 94.2 ps against the 100 ps limit in release 2.0
-(94.6 ps in release 1.1). Balancing the SRAM branches on global-route and
+The ``prof_clk`` skew of release 2.0's reference build is 94.2 ps in the
+top's clock table, and 102.6 ps over every register and SRAM of the
+hierarchy, which is over the 100 ps limit (94.6 ps in both in release
+1.1). Slice 0's earliest register is at 373.5 ps. Balancing the SRAM branches on global-route and
 extracted wires took the histogram banks from 445.2 to 436.7 ps, and the
 latest sinks are now bank group A's address registers at 476.1 ps, which
 stand 40 um west of their banks along the band's top edge, 22 um from

@@ -42,7 +42,7 @@ passing runs of release 1.1 are in runs/signoff.csv.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at paros_slice_south and paros_slice_west. At paros_pmu 29 checks pass and one fails: record, which holds the run's figures within 2% of runs/signoff.csv, where the top's setup slack is release 1.1's 33.7 ps against 6.6 ps now. A release run renews that record | all | R3 |
 | Routed setup and hold (sign-off, every mode and corner) | no negative slack | south +0.18 / +0.17 ps, west +4.53 / +0.78 ps, top +6.6 ps, +2.5 ps (func SS setup, shift FF hold) | all | R3 |
 | Flat timing across the hierarchy, both modes at SS and FF | no negative slack | func setup +12.7 ps at SS (inside slice 2), hold +6.1 ps at FF (inside slice 2); on paths that start or end in the top, func setup +18.2 ps at SS, hold +6.4 ps at FF (func) and +2.5 ps at FF (shift) | all | R3, make flat-timing |
-| prof_clk insertion from the top pin, skew | 600 ps, 100 ps | 476.1 ps, 94.2 ps | all | R3, top clock table |
+| prof_clk insertion from the top pin, skew | 600 ps, 100 ps | 476.1 ps; skew 94.2 ps in the top's clock table, which takes each slice's latency from its own database, and 102.6 ps over every register and SRAM of the hierarchy, over the limit (slice 0's earliest register at 373.5 ps against bank group A's address registers at 476.1 ps) | all | R3, top clock table; make clock-table-doc on R3 |
 | ev_clk insertion from the top pin | 600 ps | 330.2 ps at most | all | R3, top clock table |
 | ev_clk insertion from the slice pin, skew within a slice | 350 ps, 80 ps | 272.1 ps and 37.3 ps south, 257.0 ps and 31.0 ps west | slice | R1, R3, slice clock tables |
 | Gate enable slack against the routed gate clock | no negative slack | at least 470.4 ps in the slices and 448.2 ps at the top | all | R3, clock tables |
@@ -90,10 +90,14 @@ run has not been made, and `release-rebuilt` stays in signoff/pending until
 it passes. The clock table document and the hand-off are still those of
 release 1.1 until then.
 
-Two aims of release 2.0 were not reached. The prof_clk skew is 94.2 ps
-against an aim of 90 ps (limit 100): the latest sinks are bank group A's
-address registers, 476.1 ps, which stand 40 um west of their banks along
-the band's top edge with their leaf 22 um away. The top's own setup at SS
+The prof_clk skew misses its limit in R3. The top's clock table reads
+94.2 ps, but the hierarchy's clock table (`make clock-table-doc`), which
+times every register of the slices flat, reads 102.6 ps against 100: slice
+0's earliest register at 373.5 ps against bank group A's address
+registers at 476.1 ps, which stand 40 um west of their banks along the
+band's top edge with their leaf 22 um away. In release 1.1 both tables read
+94.6 ps. This has to be mended before the release run, and it stands in
+signoff/pending. The aim of 90 ps was not reached either. The top's own setup at SS
 is +6.4 ps, against +34.0 ps in release 1.1, on the `trace_ready` input into
 the trace reader's skid registers.
 
@@ -102,7 +106,7 @@ the trace reader's skid registers.
 - The slices' event inputs have almost no window, with setup met by +0.18 ps and hold by +0.17 ps in the south slice ([release run record](runs/release.rst), Shift-mode synchronizer crossings).
 - The quadrant inputs count their budget from the `ev_clk{q}` edge at the top's pin, so the top delays every quadrant input with SLVT delay cells ([integration notes](doc/integration.rst), Quadrant inputs and Limitations).
 - The top's setup at SS is +6.4 ps on `trace_ready`, and its hold in the mode shift at FF +2.1 ps ([release run record](runs/release.rst), Release 2.0).
-- The prof_clk skew is 94.2 ps against 100, above the aim of 90 ([integration notes](doc/integration.rst), Limitations).
+- The prof_clk skew over every sink is 102.6 ps against 100 in R3, 94.2 ps in the top's own table ([integration notes](doc/integration.rst), Limitations).
 - The slice Liberty views that the top's flow reads are scalar and built with an ideal input edge ([integration notes](doc/integration.rst), Limitations).
 - The scan chains are unbalanced, so a pattern takes 1,276 shift cycles ([integration notes](doc/integration.rst), Scan).
 - The grid repeat samples process states on one machine and cannot show that no state gives another grid; the structural check is what rules out the cause found ([release run record](runs/release.rst), The grid's cause and fix).
