@@ -61,7 +61,7 @@ passing runs of release 1.1 are in runs/signoff.csv.
 | 1.0 | d09d9d4 | Both slice outlines and the top to GDS, with the hand-off views | Not signed off. SIGNOFF PASS at the three levels, also with `signoff run --release`, but flat timing missed shift hold by 32.5 ps at FF |
 | 1.1 | 8b43369 | Flat timing of the mode shift gives the slices' synchronizer first stages no hold check, backed by `make sync-proof`. The slices and the top's tree and global route are those of release 1.0 | Signed off. SIGNOFF PASS at the three levels and every own check passes. `signoff run --release` passed at both slices in its release run, and at the top in the runs of release 1.2 |
 | 1.2 | 3b347c7 | Functional ECO on the routed top of release 1.1 (`IRQ_STATUS` and `IRQ_ENABLE` bit 6, `ID` revision 0x02), with no change to any port, pin, outline, placed cell or slice | Not signed off. SIGNOFF PASS at `paros_slice_south`, `paros_slice_west`, `paros_pmu` and `paros_pmu-eco1`, also with `signoff run --release`, and every own check passes but `make release-rebuilt` |
-| 2.0 | 40adec4 (reference build) | Base-layer release of the top: bit 6 and `ID` revision 0x03 in the RTL, a core grid that needs no repair straps, with its structural check and repeat check, the SRAM clock branches balanced on global-route and extracted wires, hold repaired to 10 ps (func) and 2 ps (shift) in the ECO rounds, and the ECO stages removed. The slices are release 1.1's | Not signed off. The reference build gave SIGNOFF PASS at both slices and passed every own check; at the top only the record check failed, on release 1.1's recorded setup slack. The release run from an empty build folder has not run |
+| 2.0 | 40adec4 (reference build) | Base-layer release of the top: bit 6 and `ID` revision 0x03 in the RTL, a core grid that needs no repair straps, with its structural check and repeat check, the SRAM clock branches balanced on global-route and extracted wires, hold repaired to 10 ps (func) and 2 ps (shift) in the ECO rounds, and the ECO stages removed. The slices are release 1.1's | Not signed off. The reference build gave SIGNOFF PASS at both slices and passed every own check of `make signoff`; at the top only the record check failed, on release 1.1's recorded setup slack. `make clock-table-doc` reads the prof_clk skew over the hierarchy at 102.6 ps, over the limit. The release run from an empty build folder has not run |
 
 What each release changed and how it was run is in the
 [release run record](runs/release.rst) and, for release 1.2's ECO, in the
@@ -79,7 +79,7 @@ states. Its reference build (R3) gave SIGNOFF PASS at both slices, and at
 the top every check but record, which compares the run's figures with
 runs/signoff.csv: the top's setup slack is 6.6 ps against release 1.1's
 recorded 33.7 ps, and only a run with `--record` renews that file. Every
-own check passed: flat timing in both modes at SS and FF, the three
+own check of `make signoff` passed: flat timing in both modes at SS and FF, the three
 clock tables, the synchronizer proof, scan shift of all 28 chains, the
 four-state simulations, the gated-flop and SLVT shares, `pdn-check` and
 `pdn-repeat`. Its top's hashes are `runs/release_2_0.sha256`. Release 2.0 is
