@@ -89,7 +89,7 @@ set_max_delay 200 -ignore_clock_latency -from [get_ports {epoch[*]}]
 set_false_path -hold -from [get_ports {epoch[*]}]
 
 # Synchronized crossings
-# Every first synchronizer stage takes a Gray bus, a toggle, a handshake or
+# Every first synchronizer stage takes a Gray bus, a handshake or
 # the flag OR from the other clock. The bound keeps the bits of each Gray
 # bus within half a period of each other.
 set synchronizer_inputs [get_pins -hierarchical {*_sync.stage1*_reg/D}]

@@ -255,7 +255,7 @@ if {$fault ne ""} {
     }
     scan-stage {
       # A new first stage is a scan flop that samples a crossing.
-      set inst [dict get $first_stages u_slice.u_feed.u_toggle_sync.stage1_reg]
+      set inst [dict get $first_stages u_slice.u_feed.u_acknowledge_sync.stage1_reg]
       set scan [add_cell SDFHx1_ASAP7_75t_L u_slice.sync_proof_scan_sync.stage1_reg]
       [$scan findITerm D] connect [[$inst findITerm D] getNet]
     }

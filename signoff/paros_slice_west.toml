@@ -103,8 +103,8 @@ reason = "Gray-coded pointers of the sample FIFO"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_slice.u_snapshot.capture_toggle*"]
-reason = "toggle that tells the feed that the shadows hold a new epoch"
+from = ["u_slice.u_snapshot.capture_count*"]
+reason = "Gray-coded count of captures that tells the feed that the shadows hold a new epoch"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -119,7 +119,7 @@ reason = "registered OR of the overflow flags, the one source of the interrupt"
 [[crossing]]
 scheme = "qualified"
 from = ["u_slice.g_counter*.u_counter.shadow*", "u_slice.u_snapshot.last_epoch*"]
-reason = "shadows and their epoch hold still from the capture until the next one; the feed reads them after the synchronized toggle"
+reason = "shadows and their epoch hold still from a capture until the next one; the feed reads them after the synchronized capture count changes, and sends a drain's first record only three cycles later, so a capture that changed the epoch while the feed took it restarts the drain first"
 
 [[crossing]]
 scheme = "qualified"

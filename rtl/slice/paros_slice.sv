@@ -69,7 +69,7 @@ module paros_slice #(
   logic [COUNTERS-1:0][31:0] counter_words;
   logic [1:0]                capture_pending;
   logic [COUNTERS-1:0]       shadow_load;
-  logic                      capture_toggle;
+  logic [1:0]                capture_count;
   logic [8:0]                last_epoch;
   logic                      request;
   logic                      request_write;
@@ -200,6 +200,7 @@ module paros_slice #(
       .lines     (events_q[16*g +: 16]),
       .select    (select_line),
       .enable    (enable),
+      .discard   (write_ctrl),
       .candidate (candidate[g])
     );
   end
@@ -263,7 +264,7 @@ module paros_slice #(
     .epoch_sync      (epoch_sync),
     .capture_pending (capture_pending),
     .shadow_load     (shadow_load),
-    .capture_toggle  (capture_toggle),
+    .capture_count   (capture_count),
     .last_epoch      (last_epoch)
   );
 
@@ -343,7 +344,7 @@ module paros_slice #(
     .crossing_rst_n   (prof_crossing_rst_n),
     .ev_alive         (ev_reset_prof_n),
     .tick_gray        (tick_gray),
-    .capture_toggle   (capture_toggle),
+    .capture_count    (capture_count),
     .capture_epoch    (last_epoch),
     .shadows          (shadows),
     .rec_valid        (rec_valid),

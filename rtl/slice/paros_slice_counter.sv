@@ -57,13 +57,15 @@ module paros_slice_counter (
   end
 
   // Take the candidate of the selected group
+  // A CTRL write empties this stage and the next, so that no event is
+  // judged partly by the old fields and partly by the new ones.
   always_ff @(posedge clk) begin
-    selected <= candidates[select[7:4]];
+    selected <= candidates[select[7:4]] & !write_ctrl;
   end
 
   // Match the context under the mask
   always_ff @(posedge clk) begin
-    hit <= selected & (((context_delayed ^ match) & mask) == 8'd0);
+    hit <= selected & (((context_delayed ^ match) & mask) == 8'd0) & !write_ctrl;
   end
 
   // Count, a clear taking priority over the increment of its cycle

@@ -9,7 +9,7 @@ module paros_slice_feed #(
   input  logic                      crossing_rst_n,
   input  logic                      ev_alive,
   output logic [19:0]               tick_gray,
-  input  logic                      capture_toggle,
+  input  logic [1:0]                capture_count,
   input  logic [8:0]                capture_epoch,
   input  logic [COUNTERS-1:0][47:0] shadows,
   output logic                      rec_valid,
@@ -43,16 +43,19 @@ module paros_slice_feed #(
   } access_state_t;
 
   logic [19:0]           tick;
-  logic                  toggle_sync;
-  logic                  toggle_seen;
+  logic [1:0]            count_sync;
+  logic [1:0]            count_seen;
   logic                  capture_new;
+  logic [1:0]            drain_age;
+  logic                  settled;
   logic                  draining;
   logic [4:0]            index;
   logic [8:0]            drain_epoch;
   logic                  staged;
   logic [4:0]            staged_index;
   logic [47:0]           staged_value;
-  logic                  send;
+  logic                  port_free;
+  logic                  load;
   logic                  stage;
   logic                  acknowledge_sync;
   logic                  overflow_sync;
@@ -75,13 +78,13 @@ module paros_slice_feed #(
     end
   end
 
-  // Bring the capture toggle, acknowledge and flag OR across
+  // Bring the capture count, acknowledge and flag OR across
   paros_sync #(
-    .WIDTH (1)
-  ) u_toggle_sync (
+    .WIDTH (2)
+  ) u_count_sync (
     .clk (prof_clk),
-    .d   (capture_toggle),
-    .q   (toggle_sync)
+    .d   (capture_count),
+    .q   (count_sync)
   );
 
   paros_sync #(
@@ -111,17 +114,18 @@ module paros_slice_feed #(
   end
 
   // Start a drain on each capture, restarting one in progress
-  assign capture_new = toggle_sync != toggle_seen;
-  assign send = !rec_valid | rec_ready;
-  assign stage = !staged | send;
+  assign capture_new = count_sync != count_seen;
+  assign port_free = !rec_valid | rec_ready;
+  assign load = port_free & staged & settled;
+  assign stage = !staged | load;
 
   always_ff @(posedge feed_clk) begin
     if (!crossing_rst_n) begin
-      toggle_seen <= 1'b0;
+      count_seen <= '0;
       draining <= 1'b0;
       index <= '0;
     end else if (capture_new) begin
-      toggle_seen <= toggle_sync;
+      count_seen <= count_sync;
       draining <= 1'b1;
       index <= '0;
     end else if (draining & stage) begin
@@ -129,6 +133,22 @@ module paros_slice_feed #(
       index <= index + 5'd1;
     end
   end
+
+  // Hold a new drain's first record for three cycles after its start
+  // A capture that changed last_epoch while the drain took it reaches
+  // count_sync within three cycles and restarts the drain, so no record
+  // carries an epoch that was taken while it changed.
+  always_ff @(posedge feed_clk) begin
+    if (!crossing_rst_n) begin
+      drain_age <= '0;
+    end else if (capture_new) begin
+      drain_age <= '0;
+    end else if (!settled) begin
+      drain_age <= drain_age + 2'd1;
+    end
+  end
+
+  assign settled = drain_age == 2'd2;
 
   always_ff @(posedge feed_clk) begin
     if (capture_new) begin
@@ -158,13 +178,13 @@ module paros_slice_feed #(
   always_ff @(posedge feed_clk) begin
     if (!crossing_rst_n) begin
       rec_valid <= 1'b0;
-    end else if (send) begin
-      rec_valid <= staged;
+    end else if (port_free) begin
+      rec_valid <= load;
     end
   end
 
   always_ff @(posedge feed_clk) begin
-    if (send & staged) begin
+    if (load) begin
       rec_data <= {drain_epoch, 2'b00, staged_index, staged_value};
     end
   end

@@ -8,6 +8,7 @@ module paros_slice_filter_group #(
   input  logic [15:0]              lines,
   input  logic [COUNTERS-1:0][3:0] select,
   input  logic [COUNTERS-1:0]      enable,
+  input  logic [COUNTERS-1:0]      discard,
   output logic [COUNTERS-1:0]      candidate
 );
 
@@ -18,8 +19,10 @@ module paros_slice_filter_group #(
     logic taken;
 
     // Pick the line and drop it while the counter is disabled, so that the
-    // pipeline behind it drains to zero before its gate closes
-    assign picked = lines[select[c]] & enable[c];
+    // pipeline behind it drains to zero before its gate closes. A CTRL
+    // write discards the event in this stage, which its old select and
+    // enable picked.
+    assign picked = lines[select[c]] & enable[c] & !discard[c];
 
     if (c < HALF) begin : g_half_a
       always_ff @(posedge clk_a) begin

@@ -21,10 +21,17 @@ module paros_slice_sampler (
   logic [19:0] tick_sync;
   logic [19:0] tick_binary;
   logic [19:0] tick_now;
+  logic        tick_counting;
+  logic [1:0]  issue_delayed;
+  logic [1:0]  return_delayed;
+  logic [4:0]  issue_tag_delayed [2];
+  logic [4:0]  return_tag_delayed [2];
   logic [19:0] issue_time [32];
   logic [31:0] outstanding;
   logic [31:0] outstanding_next;
   logic        issue;
+  logic [4:0]  issue_tag_taken;
+  logic [4:0]  return_tag_taken;
   logic        return_taken;
   logic        returned;
   logic        orphaned;
@@ -52,6 +59,32 @@ module paros_slice_sampler (
     tick_now <= tick_binary;
   end
 
+  // Wait for the tick to count after a reset
+  // Until then tick_now holds a tick from before the reset, or the tick
+  // counter's reset value, so a request stamped with it would read short.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_counting <= 1'b0;
+    end else if (tick_binary != tick_now) begin
+      tick_counting <= 1'b1;
+    end
+  end
+
+  // Delay the requests to the tick sampled on their own edge
+  // tick_now lags the synchronizer's first stage by two edges. Across an
+  // ev_clk stop those stages keep the tick from before the stop, so a
+  // request is stamped two edges after it was registered, with the tick
+  // that the first stage sampled on that edge. The delay runs on the free
+  // ev_clk so that it never holds a request from before the gate closed.
+  always_ff @(posedge ev_clk) begin
+    issue_delayed <= {issue_delayed[0], issue_valid};
+    return_delayed <= {return_delayed[0], return_valid};
+    issue_tag_delayed[0] <= issue_tag;
+    issue_tag_delayed[1] <= issue_tag_delayed[0];
+    return_tag_delayed[0] <= return_tag;
+    return_tag_delayed[1] <= return_tag_delayed[0];
+  end
+
   // Enable
   always_ff @(posedge clk) begin
     if (!ev_rst_n) begin
@@ -61,13 +94,15 @@ module paros_slice_sampler (
     end
   end
 
-  assign issue = enable & issue_valid;
-  assign return_taken = enable & return_valid;
+  assign issue = enable & tick_counting & issue_delayed[1];
+  assign return_taken = enable & tick_counting & return_delayed[1];
+  assign issue_tag_taken = issue_tag_delayed[1];
+  assign return_tag_taken = return_tag_delayed[1];
 
   // Store the issue time
   always_ff @(posedge clk) begin
     if (issue) begin
-      issue_time[issue_tag] <= tick_now;
+      issue_time[issue_tag_taken] <= tick_now;
     end
   end
 
@@ -75,10 +110,10 @@ module paros_slice_sampler (
   always_comb begin
     outstanding_next = outstanding;
     if (return_taken) begin
-      outstanding_next[return_tag] = 1'b0;
+      outstanding_next[return_tag_taken] = 1'b0;
     end
     if (issue) begin
-      outstanding_next[issue_tag] = 1'b1;
+      outstanding_next[issue_tag_taken] = 1'b1;
     end
   end
 
@@ -89,14 +124,14 @@ module paros_slice_sampler (
       orphaned <= 1'b0;
     end else begin
       outstanding <= outstanding_next;
-      returned <= return_taken & outstanding[return_tag];
-      orphaned <= return_taken & !outstanding[return_tag];
+      returned <= return_taken & outstanding[return_tag_taken];
+      orphaned <= return_taken & !outstanding[return_tag_taken];
     end
   end
 
   always_ff @(posedge clk) begin
     if (return_taken) begin
-      return_time <= issue_time[return_tag];
+      return_time <= issue_time[return_tag_taken];
       return_now <= tick_now;
     end
   end

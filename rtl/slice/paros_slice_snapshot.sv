@@ -9,7 +9,7 @@ module paros_slice_snapshot #(
   input  logic [8:0]          epoch_sync,
   output logic [1:0]          capture_pending,
   output logic [COUNTERS-1:0] shadow_load,
-  output logic                capture_toggle,
+  output logic [1:0]          capture_count,
   output logic [8:0]          last_epoch
 );
 
@@ -53,12 +53,15 @@ module paros_slice_snapshot #(
     end
   end
 
-  // Tell the feed on the shadows' edge
+  // Count captures in Gray code on the shadows' edge
+  // After an ev_clk restart the epoch synchronizer can show two changes a
+  // cycle apart. A count, unlike a toggle, still differs from the feed's
+  // last value when both captures fall within one of its samples.
   always_ff @(posedge ev_clk) begin
     if (!rst_n) begin
-      capture_toggle <= 1'b0;
+      capture_count <= '0;
     end else if (shadow_load[0]) begin
-      capture_toggle <= !capture_toggle;
+      capture_count <= {capture_count[0], !capture_count[1]};
     end
   end
 
