@@ -295,6 +295,8 @@ No phase relation between any two clocks is needed, and you need not
 balance them against each other. An ``ev_clk`` may stop. The block then
 marks that slice missing in every snapshot after ``DRAIN_TIMEOUT``, the
 other slices go on, and accesses to the slice's registers end with an error.
+If prof_clk stops, AHB transfers end with ERROR after the bridge's bound of
+256 hclk cycles, and are answered again once it runs.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

@@ -119,7 +119,8 @@ All ports of ``paros_pmu`` are listed below. ``q`` is the quadrant number,
 
 Every output is driven by a register. While its domain is in reset each
 output is at its reset value: ``trace_valid`` 0, ``irq`` 0,
-``ahb_readyout`` 1 and ``ahb_resp`` 0.
+``ahb_readyout`` 1 and ``ahb_resp`` 0. ``irq`` and ``trace_valid`` take
+their reset values on the third prof_clk edge after ``prof_rst_n`` falls.
 
 Slice ports
 -----------
@@ -211,7 +212,8 @@ slice's event input is named ``events``.
 The two valid/ready links follow one rule. The sender holds valid and its
 data unchanged from the cycle that valid rises until the cycle in which
 ready is high, and a transfer takes place in each cycle in which both are
-high. The top may raise ready whether or not valid is high.
+high. The top may raise ready whether or not valid is high. A reset of
+either domain withdraws a waiting record or sample.
 
 On the configuration port the top raises ``cfg_req`` with ``cfg_write``,
 ``cfg_addr`` and ``cfg_wdata``, and holds all four until ``cfg_ack`` is high.
@@ -249,6 +251,12 @@ registers the event at the slice edge, so an event sampled at edge n is in
 the counter after edge n+4. This latency is the same for every counter. The
 counter is 48 bits wide and wraps to 0 after 2^48 - 1.
 
+A ``CTRL`` write that takes effect on ev_clk edge w judges every event
+registered on edge w or later by its new fields. The events registered on
+the three edges before it, w-3 to w-1, are still in the counter's pipeline
+and are discarded. An event registered on edge w-4 or earlier has been
+counted by edge w, and a write that sets ``clear`` removes it.
+
 The overflow flag of a counter is set by the increment that makes the value
 equal to its threshold (``THRESH``). A threshold of 0 is therefore reached
 only by wrapping. The flag is sticky and is cleared by writing 1 to its bit
@@ -270,7 +278,8 @@ The top's interval timer counts prof_clk cycles while ``CTRL.run`` is set.
 It is held at its start while ``CTRL.run`` is clear. When it reaches
 ``INTERVAL`` it restarts, and then one of two things happens. If no drain is in progress, the epoch advances by one (modulo 512)
 and a drain starts. Otherwise ``SKIPPED`` counts the interval and the epoch
-stays. An interval is never queued.
+stays. An interval is never queued. A new ``INTERVAL`` takes effect when
+the next interval starts.
 
 Each slice sees the Gray-coded epoch at its ``epoch`` port. The change is
 sampled by a two-stage ev_clk synchronizer. Counting the ev_clk edge that
@@ -300,11 +309,19 @@ or that arrives while no drain is in progress, is taken and discarded. A
 drain ends when every slice has delivered its C records, or when
 ``DRAIN_TIMEOUT`` prof_clk cycles have passed since the epoch changed. A
 slice that has not delivered all C records by then is marked missing in the
-snapshot. Its records of that epoch that have reached the banks stay there,
+snapshot. A drain uses the ``DRAIN_TIMEOUT`` in force when its epoch
+changes. Its records of that epoch that have reached the banks stay there,
 but the snapshot's ``missing`` bit tells software to ignore them. Records
 that the slice sends later are discarded until it answers a new epoch. A
 slice whose ev_clk domain is in reset, or whose ev_clk is stopped, is
 therefore marked missing and the other slices go on.
+
+When a stopped ev_clk restarts, the slice can see the epoch change made
+during the stop and the next change within a few cycles of each other. It
+captures each on edge 5 of its change, and sends the C records of the newest
+epoch once each, in counter order. Records of the older epoch that leave
+before the newer capture restarts the drain carry the older epoch, so the
+top discards them.
 
 Between records the top keeps ``rec_ready`` high at the slice whose record it
 took last, and low at the other three, until another slice offers a record.
@@ -375,12 +392,21 @@ difference modulo 2^20, saturated.
    * - Sample with the FIFO full
      - The sample is dropped and ``DROPS`` counts it.
 
-Samples cross into prof_clk through a 16-entry FIFO. It holds 32
-back-to-back returns without a drop while the top takes one sample per
-cycle. A longer train at one return per ev_clk cycle loses about one sample
-in eleven, since returns can come at 1.1 per ns and the top takes 1.0.
-Every lost sample is counted in ``DROPS``. The sampler takes issues and
-returns only while ``SAMPLER.enable`` is set.
+Samples cross into prof_clk through a 16-entry FIFO. With ``smp_ready``
+low, a slice holds 17 samples, 16 in the FIFO and one on ``smp_data``. The
+FIFO holds 32 back-to-back returns without a drop while the top takes one
+sample per cycle. A longer train at one return per ev_clk cycle loses about
+one sample in eleven, since returns can come at 1.1 per ns and the top takes
+1.0. Every lost sample is counted in ``DROPS``.
+
+The sampler takes issues and returns only while ``SAMPLER.enable`` is set.
+A write of ``SAMPLER`` that takes effect on ev_clk edge w applies to the
+issues and returns registered on edge w-2 and later. After ``prof_rst_n``
+rises, the sampler waits until it has seen the tick counter count again, and
+ignores issues and returns until then. Every issue and return registered 9
+ns or more after the rise is taken. The sample stays within one tick of the
+true time when ev_clk stops and restarts, also for a request registered on
+the first edge after the restart.
 
 Histogram
 ---------
@@ -391,7 +417,8 @@ wraps. Every sample is counted, also when one bin is hit in consecutive
 cycles. While ``HIST_CTRL.enable`` is clear the top takes no samples, so
 they wait in the slices' FIFOs. Writing 1 to ``HIST_CTRL.clear`` sets every
 bin of every bank to 0 in 128 prof_clk cycles, during which no sample is
-taken. ``HIST_CTRL.clear`` reads 1 until the clearing is done.
+taken. ``HIST_CTRL.clear`` reads 1 until the clearing is done. A clear
+written while one runs does not restart it.
 
 An AHB read of a bin takes the bank's read port for one cycle, and the
 sample link of that slice is held for that cycle. The read returns the count
@@ -428,6 +455,8 @@ A 64-bit word is read in two accesses, which can see different contents.
 Read the high half, the low half and the high half again, and repeat if the
 two high halves differ.
 
+Bits that no field names read 0 and ignore writes.
+
 .. list-table:: Top registers
    :header-rows: 1
 
@@ -450,7 +479,7 @@ two high halves differ.
      - ``INTERVAL``
      - RW
      - 0x0000_1000
-     - Interval in prof_clk cycles; values below 16 act as 16
+     - 31:0 interval in prof_clk cycles; values below 16 act as 16
    * - 0x00C
      - ``EPOCH``
      - RO
@@ -491,8 +520,8 @@ two high halves differ.
      - ``DRAIN_TIMEOUT``
      - RW
      - 0x0000_0400
-     - prof_clk cycles that the top waits for the slices; values below 128
-       act as 128, which covers a full drain of 4 x 20 records and the
+     - 31:0 prof_clk cycles that the top waits for the slices; values below
+       128 act as 128, which covers a full drain of 4 x 20 records and the
        capture latency
    * - 0x030
      - ``HIST_CTRL``
@@ -570,6 +599,8 @@ with slice q marked missing, and so still sets bit 6. After ``prof_rst_n``
 the first access, like every access, is answered once the release has
 reached hclk; it reads ``IRQ_STATUS`` and ``IRQ_ENABLE`` as 0.
 
+Bits that no field names read 0 and ignore writes.
+
 .. list-table:: Slice registers (word address within the slice's window)
    :header-rows: 1
 
@@ -646,12 +677,14 @@ reached hclk; it reads ``IRQ_STATUS`` and ``IRQ_ENABLE`` as 0.
      - 8:0 epoch of the last capture
 
 Words 8c + 7, words of counters at or above C, and every other word of the
-window read 0 and ignore writes, with an OKAY response. Counter c's select
+window read 0 and ignore writes, with an OKAY response. A write to a
+read-only slice word is ignored with an OKAY response. Counter c's select
 picks event line ``select``, which is line 16g + i for group g =
 ``select[7:4]`` and position i = ``select[3:0]``.
 
 Every slice register lives in the slice's ev_clk domain. An access crosses
-there by a four-phase handshake and takes about 8 prof_clk cycles. A write
+there by a four-phase handshake. At the rated clocks an access takes 10 to
+11 prof_clk cycles from ``cfg_req`` to ``cfg_ack``. A write
 takes effect on one ev_clk edge. A read of ``VALUE_LO`` and then
 ``VALUE_HI`` of a counting counter can see two different values. Use the
 shadows or the snapshot for a consistent value.
@@ -668,8 +701,9 @@ answered in 256 hclk cycles ends with an ERROR response, as does every
 transfer while the prof_clk domain is in reset and until the release of
 ``prof_rst_n`` reaches hclk, 3 to 4 hclk cycles after it rises. After a
 timeout, every transfer ends with ERROR at once until the prof_clk side has
-answered the expired request. A write to a read-only top register, or to
-``SNAP_STATUS[k]`` with k at or above ``SLOTS``, ends with ERROR. The top's
+answered the expired request. A write to a read-only top register ends
+with ERROR, and so does any access to ``SNAP_STATUS[k]`` with k at or above
+``SLOTS``. The top's
 counters (``SKIPPED``, ``TRACE_SKIPPED``, ``TRACE_TRUNCATED`` and
 ``SNAP_COUNT``) wrap at 2^32.
 
@@ -717,11 +751,12 @@ A reset of one domain also holds the far end of every crossing it touches.
      - AHB transfers end with ERROR. The slices' ev_clk sides of the epoch,
        tick and handshake crossings and their sample FIFO write sides are
        held, so counting goes on but no capture and no sample is made.
+       Issues and returns are ignored, and ``ORPHANS`` does not count.
        ``trace_valid`` and ``irq`` are 0.
      - 40 ns
    * - ``ev_rst{q}_n``
      - Slice q's capture, counters, shadows, flags, configuration and
-       sampler
+       sampler, ``DROPS`` and ``ORPHANS`` included
      - Slice q sends no records, so its snapshots are marked missing after
        ``DRAIN_TIMEOUT``. Its registers answer with an error. Its FIFO read
        side is empty and its ``irq`` is 0.

@@ -140,7 +140,8 @@ asynchronous at the ports. Each passes through a reset synchronizer
 (``paros_reset_sync``) in every domain that it clears. The first two stages
 assert asynchronously and release on the second edge. Two further plain
 register stages follow, so that both the assertion and the release reach the
-logic on a clock edge, 3 to 4 cycles after the port moves. The logic uses
+logic on a clock edge, the assertion 1 to 2 cycles after the port falls and
+the release 3 to 4 cycles after it rises. The logic uses
 this copy as a synchronous reset, because ASAP7 scan flops have no reset
 pin. Without the plain stages, an asynchronous assertion could fall inside
 the setup window of a running register (the feed's pointers, for example) and
@@ -223,7 +224,11 @@ matched in the stage after the second select.
    * - n+4
      - counter value
 
-The latency is the same for every counter. Each counter's sticky overflow
+Each stage uses the ``CTRL`` fields as they stand in the register, so a
+``CTRL`` write empties the three stages n+1 to n+3 on its own edge. Otherwise
+an event in flight would be picked by the old ``select[3:0]`` and judged by
+the new ``select[7:4]``, ``match`` and ``mask``. The latency is the same for
+every counter. Each counter's sticky overflow
 flag is set when its value reaches its threshold. The flags are ORed into one
 register on ungated ``ev_clk``, and that register alone is synchronized into
 the feed and sent to the top as the slice's ``irq``. A synchronizer must see
@@ -253,19 +258,33 @@ in between. A ``set_max_delay`` in the slice constraints bounds that wire.
      - every shadow of the slice, on the same edge (edge 6 if the first stage
        resolves late)
 
-After the capture, a synchronized toggle tells the feed that the shadows hold
-the new epoch. The feed reads one shadow per ``prof_clk`` cycle through a
+Each capture advances a two-bit Gray count, which is synchronized into
+``prof_clk`` and tells the feed that the shadows hold a new epoch. A count is
+used rather than a toggle because two captures can come one ev_clk cycle
+apart after a restart of ev_clk, and a toggle would then flip twice between
+two samples. The feed reads one shadow per ``prof_clk`` cycle through a
 registered C:1 mux and sends records to the top. This is a qualified crossing,
-since the shadows stay still until the next capture. A capture during a drain
-happens only after the top has stopped waiting for the slice (see Top below).
-The feed then restarts at counter 0 with the new epoch, and the record that it
-was reading, which may be torn, still carries the old epoch, so the top
-discards it.
+since the shadows and ``LAST_EPOCH`` stay still until the next capture. A
+capture during a drain happens only after the top has stopped waiting for the
+slice (see Top below), or right after an ev_clk restart. The feed then
+restarts at counter 0 with the new epoch, and the record that it was reading,
+which may be torn, still carries the old epoch, so the top discards it. The
+feed holds the first record of each drain for three cycles after it takes the
+epoch, the time that a capture racing that read needs to reach the
+synchronized count. Such a capture restarts the drain before any record with
+the torn epoch leaves.
 
 The sampler keeps a 32-entry table of issue times keyed by the 5-bit tag. The
 feed's 20-bit ``prof_clk`` tick counter is sent Gray-coded into ``ev_clk``.
 An issue writes the tick into its tag's entry, and a return reads its entry
-and makes a 16-bit sample. Samples cross to ``prof_clk`` through a 16-entry
+and makes a 16-bit sample. The synchronized tick reaches the table two edges
+after the synchronizer's first stage samples it, so issues and returns pass
+two ``ev_clk`` registers on the ungated clock before they are stamped. Each is
+then stamped with the tick sampled on the edge that registered it, also on the
+first edges after a stopped ev_clk restarts, when the synchronizer still holds
+a tick from before the stop. After a reset the sampler takes no issue or
+return until the synchronized tick has changed, so none is stamped with the
+tick counter's reset value. Samples cross to ``prof_clk`` through a 16-entry
 asynchronous FIFO (depth derived in Budgets). A full FIFO drops the sample and
 counts it. The outcomes of every tag case are given in the Paros-PMU
 interface, section Latency sampler.
