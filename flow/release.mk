@@ -1,27 +1,25 @@
 # Release checks
 
-# Release 2.0 as rebuilt: the slices against release 1.1's hashes, since
-# they are not rebuilt, and the top against release 2.0's
-RELEASE_MANIFESTS := runs/release_1_1.sha256:paros_slice_south,paros_slice_west runs/release_2_0.sha256
+# Release 2.0 as rebuilt, every level against release 2.0's hashes
+RELEASE_MANIFESTS := runs/release_2_0.sha256
 .PHONY: release-rebuilt release-hashes release-rebuilt-test
 release-rebuilt:
 	python3 scripts/release_hashes.py $(RELEASE_MANIFESTS)
 
-# Write the top's hashes. Take them only from a build from an empty folder,
-# at the release run's thread counts, in which pdn-check and pdn-repeat
-# passed, and say which build in RELEASE_NOTE.
+# Write every level's hashes. Take them only from a build from an empty
+# folder, at the release run's thread counts, in which pdn-check and
+# pdn-repeat passed, and say which build in RELEASE_NOTE.
 RELEASE_NOTE ?=
 release-hashes:
 	@if [ -z "$(RELEASE_NOTE)" ]; then echo "release-hashes: give RELEASE_NOTE, the build's commit and folder"; exit 2; fi
-	python3 scripts/release_hashes.py runs/release_2_0.sha256:paros_pmu --write --note "$(RELEASE_NOTE)"
+	python3 scripts/release_hashes.py runs/release_2_0.sha256 --write --note "$(RELEASE_NOTE)"
 
 # The comparison must fail when one hash differs
 release-rebuilt-test:
 	@mkdir -p $(SIGNOFF_SELFTEST_DIR)
 	@echo "release-rebuilt-test: a manifest with one hash changed must fail"
 	@sed '0,/^[0-9a-f]/s/^[0-9a-f]/x/' runs/release_2_0.sha256 > $(SIGNOFF_SELFTEST_DIR)/release_bad.sha256
-	@python3 scripts/release_hashes.py runs/release_1_1.sha256:paros_slice_south,paros_slice_west \
-	    $(SIGNOFF_SELFTEST_DIR)/release_bad.sha256 > $(SIGNOFF_SELFTEST_DIR)/release_bad.log; \
+	@python3 scripts/release_hashes.py $(SIGNOFF_SELFTEST_DIR)/release_bad.sha256 > $(SIGNOFF_SELFTEST_DIR)/release_bad.log; \
 	status=$$?; tail -n 1 $(SIGNOFF_SELFTEST_DIR)/release_bad.log; \
 	if [ $$status -eq 1 ]; then echo "release-rebuilt-test: ok, the comparison failed as it must"; \
 	else echo "release-rebuilt-test: FAIL, exit $$status where 1 was expected"; exit 1; fi

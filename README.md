@@ -143,8 +143,10 @@ the self-test of the own checks.
 You will find the own checks and benches in
 [verification](doc/verification.rst), and the grid's cause and the targets
 that compare a build with a release in the
-[release run record](runs/release.rst). Release 1.2's ECO stages are at
-commit 3b347c7 ([ECO 1 record](runs/eco1.rst)).
+[release run record](runs/release.rst). Release 1.2's ECO stages and
+patches are kept under `eco/eco1/`, outside the build and CI, at the paths
+that they have at commit 3b347c7 with that prefix added. They run there, as
+`make eco`, on release 1.1's routed top ([ECO 1 record](runs/eco1.rst)).
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) to keep results between checkouts. Each stage is redone only
