@@ -40,7 +40,7 @@ TOP_PYTHON := openroad -python -no_splash -exit
 TOP_STAGE := scripts/stage.sh
 
 .PHONY: top-synth top-slices top-floorplan top-pdn top-ir top-place top-check top-check-faults \
-        top-early top-early-synth top-ci
+        top-place-faults top-early top-ci
 
 top-synth:
 	@mkdir -p $(TOP_DIR)/logs
@@ -99,9 +99,6 @@ top-place: top-pdn
 top-check: top-place
 	$(TOP_PYTHON) scripts/check_floorplan_top.py paros_pmu $(TOP_DIR)/4_place.odb --stage place
 
-top-early-synth: top-synth
-	signoff run signoff/paros_pmu.toml --early $(TOP_DIR)/1_synth.v --out build/signoff/paros_pmu.early_synth
-
 top-early: top-place
 	signoff run signoff/paros_pmu.toml --early $(TOP_DIR)/4_place.odb --out build/signoff/paros_pmu.early_place
 
@@ -110,8 +107,13 @@ top-check-faults: top-place
 	@mkdir -p $(TOP_SCRATCH)/faults
 	$(TOP_PYTHON) tests/cases/top_floorplan_faults.py $(TOP_DIR)/4_place.odb $(TOP_SCRATCH)/faults/4_place_faults.odb
 
-# CI: the top through placement, held to its floorplan and constraint checks
-top-ci: top-check top-check-faults top-early
+# The placement must stop on bad constraints and on overlapping banks
+top-place-faults: top-pdn
+	$(TOP_ENV) TOP_DENSITY=$(TOP_DENSITY) tests/cases/top_place_cases.sh $(TOP_DIR)/3_pdn.odb $(TOP_SCRATCH)/place_cases
+
+# CI: the top through placement, held to its floorplan check, its
+# placement's own checks and the early sign-off on the placed database
+top-ci: top-check top-check-faults top-place-faults top-early
 
 # Back end
 # Chains 16 to 18 run through the prof_clk tree and chain 19 through hclk.

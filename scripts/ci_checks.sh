@@ -48,16 +48,16 @@ check bench-slice-selftest make bench-slice-selftest
 check place make ci-place
 check floorplan make ci-floorplan-check
 
-# Early sign-off of every level
+# Early sign-off of the slices
 check early-south signoff run signoff/paros_slice_south.toml --early build/paros_slice_south/4_2_stitched.odb \
   --out build/signoff_ci/early_south
 check synth-west make paros_slice_west-synth
 check early-west signoff run signoff/paros_slice_west.toml --early build/paros_slice_west/1_synth.v \
   --out build/signoff_ci/early_west
-check early-top make top-early-synth
 
-# Top floorplan check on the placed top, with its bad input
-check top-floorplan make top-check top-check-faults
+# Top through placement, the placement's own checks and the floorplan check
+# with their bad inputs, and early sign-off on the placed top
+check top-place make top-ci
 
 # Top grid structure, with its bad inputs
 check top-grid make pdn-check pdn-check-faults

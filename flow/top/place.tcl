@@ -2,6 +2,39 @@
 source flow/top/setup.tcl
 
 read_db $out_dir/3_pdn.odb
+
+# Check the macros
+# check_placement misses a macro that overlaps another macro or leaves the
+# core, so each slice and bank is held here to be fixed, inside the core and
+# clear of the others.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isFixed]} {
+    utl::error FLW 30 "place: macro $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    utl::error FLW 31 "place: macro $name lies outside the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      utl::error FLW 32 "place: macro $name overlaps [$other getName]"
+    }
+  }
+}
+puts "place: [llength $macros] macros fixed, inside the core and apart"
+
 source $set_rc_tcl
 set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.4e-01
 set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.4e-01
@@ -19,7 +52,6 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 # Buffer the inputs that feed a slice
 # buffer_ports leaves out a port whose load has no timing view, as the
 # slices have none yet. Each such port gets its own buffer in the strip.
-set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -52,7 +84,112 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 puts "place: $buffered slice inputs buffered"
-read_sdc $::env(TOP_SDC)
+
+# Read the constraints strictly
+# Any warning stops the stage, such as a name that matches nothing. A slice
+# that has no timing view yet has no timing endpoint at its pins, so the
+# warning on a bound to one of them (STA-1551) is let through.
+set sdc $::env(TOP_SDC)
+utl::teeStringBegin
+set failed [catch {read_sdc $sdc} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  utl::error FLW 1 "$sdc: $message"
+}
+foreach line [split $output "\n"] {
+  if {![regexp {WARNING|Warning|Error} $line]} {
+    continue
+  }
+  if {[regexp {STA-1551\] .* '([^/']+)/[^']+' is not a valid endpoint} $line -> instance] &&
+      [get_lib_cells -quiet */[get_property [get_cells $instance] ref_name]] eq ""} {
+    continue
+  }
+  utl::error FLW 2 "$sdc: $line"
+}
+
+# Find the endpoints that have no driver yet
+# The chains are stitched after placement, so no scan flop's SI pin has a
+# net until then. An output that only a slice without a timing view drives,
+# through buffers, has no arrival until that view is read.
+set undriven [dict create]
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} {
+    dict set undriven "[string map {\\ {}} [$inst getName]]/SI" 1
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [$driver getMaster]
+    if {[$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq ""} {
+      dict set undriven [$bterm getName] 1
+      break
+    }
+    if {![string match BUF* [$master getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+puts "place: [dict size $undriven] endpoints have no driver yet"
+
+# Check the constraints
+# check_setup calls an endpoint unconstrained when no clocked path reaches
+# it, also where set_max_delay bounds it from a reset port (a slice's reset
+# pins), so a listed endpoint that has a timed path passes, as do those
+# that have no driver yet. The resets need no port delay for the same
+# reason, and scan_clk is a clock only in the mode shift.
+set undelayed {prof_rst_n ev_rst0_n ev_rst1_n ev_rst2_n ev_rst3_n scan_clk}
+set report $out_dir/reports/place_check_setup.txt
+set handle [open $report w]
+set problems {}
+foreach flags {{-multiple_clock -no_clock -loops -generated_clocks} -unconstrained_endpoints -no_input_delay} {
+  utl::teeStringBegin
+  check_setup -verbose {*}$flags
+  set output [string trim [utl::teeStringEnd]]
+  if {$output eq ""} {
+    continue
+  }
+  puts $handle $output
+  set items {}
+  foreach line [split $output "\n"] {
+    if {[string match "  *" $line]} {
+      lappend items [string trim $line]
+    }
+  }
+  if {$items eq ""} {
+    lappend problems [lindex [split $output "\n"] 0]
+  }
+  if {$flags eq "-unconstrained_endpoints"} {
+    set items [lmap item $items {expr {[dict exists $undriven $item] ? [continue] : $item}}]
+    set endpoints [concat {*}[lmap item $items {concat [get_pins -quiet $item] [get_ports -quiet $item]}]]
+    if {$endpoints ne ""} {
+      foreach path [find_timing_paths -to $endpoints -group_path_count 100000 -endpoint_path_count 1] {
+        set items [lsearch -all -inline -not -exact $items [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  } elseif {$flags eq "-no_input_delay"} {
+    set items [lmap item $items {expr {$item in $undelayed ? [continue] : $item}}]
+  }
+  lappend problems {*}$items
+}
+close $handle
+if {$problems ne ""} {
+  utl::error FLW 3 "check_setup flags [join [lrange $problems 0 4] {, }] ([llength $problems] in all), see $report"
+}
 
 # Global placement
 # The design is sparse, so the density target keeps each band's logic
@@ -162,7 +299,6 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $out_dir/reports/place_paths.txt
-check_setup -verbose > $out_dir/reports/place_check_setup.txt
 
 # Count the cells by kind and flavour
 set cells 0
@@ -192,3 +328,13 @@ close $summary
 puts "place: $cells cells, $flops flops, [format %.0f $area] um2, [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]% SLVT"
 
 write_db $out_dir/4_place.odb
+
+# Check that every cell reaches the supply mesh
+# Placement leaves the supply pins of the cells that it adds unconnected
+# until repair connects them. They are connected here, after the database is
+# written, so that the check covers every cell without changing the database
+# that the later stages and the release hashes are built from.
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals -error_file $out_dir/reports/place_supply_$net.txt
+}
