@@ -76,14 +76,23 @@ $(1)-route: $(1)-grt
 	    SDC_FILE=constraints/slice_func.sdc ROUTE_STEP=detailed \
 	    $(OPENROAD_RUN) -log build/$(1)/6_2_route.log flow/route.tcl
 
+# A round in the mode func, then one in the mode shift
+# The shift round mends the shift hold that routing takes from the ports
+# and crossings, which the repair after the tree met on estimated wires.
 $(1)-eco: $(1)-route
 	$(STAGE) build/$(1)/6_3_eco.odb build/$(1)/6_3_eco.key \
 	  "build/$(1)/6_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(SLICE_SETTINGS) $(BACKEND_SETTINGS) $(SLICE_SDC)" -- \
 	  bash -c "for step in extract repair; do \
 	      env OUTPUT_DIR=build/$(1) LEVEL_TCL=flow/slice/$(1).tcl BACKEND_TCL=$(BACKEND_SETTINGS) \
 	        SDC_FILE=constraints/slice_func.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	        ECO_INPUT=6_2_route ECO_OUTPUT=6_3_eco ECO_REPAIRS='$(SLICE_ECO_REPAIRS)' ECO_STEP=\$$$$step \
-	        $(OPENROAD_RUN) -log build/$(1)/6_3_eco_\$$$$step.log flow/eco.tcl || exit 1; \
+	        ECO_INPUT=6_2_route ECO_OUTPUT=6_3_eco_func ECO_REPAIRS='$(SLICE_ECO_REPAIRS)' ECO_STEP=\$$$$step \
+	        $(OPENROAD_RUN) -log build/$(1)/6_3_eco_func_\$$$$step.log flow/eco.tcl || exit 1; \
+	    done; \
+	    for step in extract repair; do \
+	      env OUTPUT_DIR=build/$(1) LEVEL_TCL=flow/slice/$(1).tcl BACKEND_TCL=$(BACKEND_SETTINGS) \
+	        SDC_FILE=constraints/slice_shift.sdc GATE_TEST_PORT=test_mode RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	        ECO_INPUT=6_3_eco_func ECO_OUTPUT=6_3_eco ECO_REPAIRS=hold ECO_HOLD_MARGIN=2 ECO_STEP=\$$$$step \
+	        $(OPENROAD_RUN) -log build/$(1)/6_3_eco_shift_\$$$$step.log flow/eco.tcl || exit 1; \
 	    done"
 
 $(1)-final: $(1)-eco

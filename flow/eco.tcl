@@ -43,7 +43,22 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# Free the clock gates' test port in the mode shift
+# As in the repair after the tree, the port is taken out of timing so that
+# the gated registers are timed in this session.
+if {[info exists ::env(GATE_TEST_PORT)]} {
+  set port [get_ports $::env(GATE_TEST_PORT)]
+  unset_case_analysis $port
+  set_false_path -from $port
+}
 report_stage ${prefix}_before
+
+# Hold margin of this round, in ps
+# The round in the mode shift repairs to 2 ps only. Its hold cells are not
+# timed against the mode func, and on the event inputs that mode's setup
+# has a few ps to spare.
+set round_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $hold_margin}]
 
 # Keep a layout that already meets timing
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -69,7 +84,9 @@ global_route -start_incremental
 if {"setup" in $repairs} {
   repair_timing -setup -repair_tns 100
 }
-repair_timing -hold -hold_margin $hold_margin
+# Keep hold cells off paths within 5 ps of a setup miss, since rerouting
+# after the repair took up to 4 ps from the event inputs' setup paths.
+repair_timing -hold -hold_margin $round_hold_margin -setup_margin 5
 
 # Place only new and resized cells
 # Unchanged cells are locked, so that their wires stay valid.
