@@ -8,6 +8,7 @@ module paros_slice_tb;
   localparam int WORD_THRESH_LO = 1;
   localparam int WORD_VALUE_LO = 3;
   localparam int WORD_OVERFLOW = 8'hF0;
+  localparam int WORD_SAMPLER = 8'hF1;
   localparam int WORD_INFO = 8'hF4;
   localparam int WORD_LAST_EPOCH = 8'hF5;
   localparam int WORD_SHADOW_LO = 5;
@@ -70,16 +71,20 @@ module paros_slice_tb;
   wire cfg_err;
   wire irq;
   wire [3:0] scan_out;
+  logic issue_valid = 1'b0;
+  logic [4:0] issue_tag = '0;
+  logic return_valid = 1'b0;
+  logic [4:0] return_tag = '0;
 
   paros_slice_south dut (
     .ev_clk       (ev_clk),
     .ev_rst_n     (ev_rst_n),
     .events       (events),
     .ctx          (ctx),
-    .issue_valid  (1'b0),
-    .issue_tag    (5'd0),
-    .return_valid (1'b0),
-    .return_tag   (5'd0),
+    .issue_valid  (issue_valid),
+    .issue_tag    (issue_tag),
+    .return_valid (return_valid),
+    .return_tag   (return_tag),
     .prof_clk     (prof_clk),
     .prof_rst_n   (prof_rst_n),
     .epoch        (epoch),
@@ -383,6 +388,614 @@ module paros_slice_tb;
     if (data != 32'(counters)) fail($sformatf("ports: INFO reads 0x%08h after ev_clk restarted", data));
   endtask
 
+  // Issue and return words, one per ev_clk edge: issue valid and tag in bits 15 and 12:8,
+  // return valid and tag in bits 7 and 4:0
+  logic [15:0] request_program [$];
+  bit stop_after_program = 1'b0;
+  int request_edge [$];
+  logic [15:0] request_word [$];
+
+  always @(negedge ev_clk) begin
+    logic [15:0] word = '0;
+    if (request_program.size() > 0) begin
+      word = request_program.pop_front();
+      if (word != 0) begin
+        request_edge.push_back(ev_edge_time.size());
+        request_word.push_back(word);
+      end
+
+      // Stop ev_clk while it is low, so that this word is registered on the first edge
+      // after the restart
+      if (request_program.size() == 0 && stop_after_program) begin
+        ev_running = 1'b0;
+        stop_after_program = 1'b0;
+      end
+    end
+    issue_valid = word[15];
+    issue_tag = word[12:8];
+    return_valid = word[7];
+    return_tag = word[4:0];
+  end
+
+  function automatic logic [15:0] issue_word(int tag);
+    return {1'b1, 2'b00, 5'(tag), 8'h00};
+  endfunction
+
+  function automatic logic [15:0] return_word(int tag);
+    return {8'h00, 1'b1, 2'b00, 5'(tag)};
+  endfunction
+
+  // Collect latency samples
+  logic [15:0] samples [$];
+
+  always @(posedge prof_clk) begin
+    if (smp_valid && prof_rst_n) samples.push_back(smp_data);
+  end
+
+  // Find the edges that registered the issue and the return of a tag, from the request log
+  task automatic request_edges(input int tag, output int issue_edge, output int return_edge);
+    issue_edge = -1;
+    return_edge = -1;
+    foreach (request_word[i]) begin
+      if (request_word[i][15] && request_word[i][12:8] == 5'(tag)) issue_edge = request_edge[i];
+      if (request_word[i][7] && request_word[i][4:0] == 5'(tag) && issue_edge >= 0 && return_edge < 0) return_edge = request_edge[i];
+    end
+  endtask
+
+  // True latency in prof_clk periods between two registering edges
+  function automatic real true_ticks(int issue_edge, int return_edge);
+    return (ev_edge_time[return_edge] - ev_edge_time[issue_edge]) / prof_period;
+  endfunction
+
+  function automatic real distance(logic [15:0] sample, real ticks);
+    return real'(sample) > ticks ? real'(sample) - ticks : ticks - real'(sample);
+  endfunction
+
+  function automatic bit within_tick(logic [15:0] sample, real ticks);
+    return real'(sample) >= ticks - 1.02 && real'(sample) <= ticks + 1.02;
+  endfunction
+
+  // Run sampler
+
+  localparam int TAGS = 32;
+  localparam real SAMPLER_READY_NS = 9.0;
+
+  // Pulse prof_rst_n for its minimum length with both clocks running. Tag d is issued on
+  // edge d after the release and returned 300 + 8d cycles later, so that every sample
+  // names its tag. A sample must be within one tick of its request. An issue may also give
+  // no sample, but once one does, every later one must, and so must every issue registered
+  // 9 ns or more after the release.
+  task automatic prof_reset_trial(input int trial, input real phase, output int first_sampled, output real first_ns);
+    real start;
+    real delay;
+    bit late;
+    real release_time;
+    int first_edge;
+    int issue_edge [TAGS];
+    int return_edge [TAGS];
+    real due [TAGS];
+    bit seen [TAGS];
+    int best;
+    int previous = -1;
+    logic [15:0] program_words [$];
+
+    // Build the program from edge 0 after the release
+    for (int i = 0; i <= 300 + 9 * (TAGS - 1); i++) program_words.push_back(16'h0000);
+    for (int t = 0; t < TAGS; t++) begin
+      program_words[t] |= issue_word(t);
+      program_words[300 + 9 * t] |= return_word(t);
+      seen[t] = 1'b0;
+    end
+    request_edge.delete();
+    request_word.delete();
+    samples.delete();
+
+    // Release about 45 ev_clk periods after a falling edge, at the given phase of prof_clk,
+    // and load the program so that its first word is registered on the first edge after
+    // the release
+    @(negedge ev_clk);
+    start = $realtime;
+    delay = phase - (start + 45.0 * ev_period - prof_edge_time[prof_edge_time.size() - 1]);
+    delay = delay - $floor(delay / prof_period) * prof_period;
+    if (delay > ev_period / 2.0 - 0.02 && delay < ev_period / 2.0 + 0.02) delay = delay + 0.04;
+    late = delay > ev_period / 2.0;
+    release_time = start + 45.0 * ev_period + delay;
+    fork
+      begin
+        #(release_time - 40.0 - $realtime);
+        prof_rst_n = 1'b0;
+        #40.0;
+        prof_rst_n = 1'b1;
+      end
+      begin
+        #((44.5 + real'(late)) * ev_period + 0.01);
+        foreach (program_words[i]) request_program.push_back(program_words[i]);
+      end
+    join
+    while (request_program.size() > 0) @(negedge ev_clk);
+    #100;
+
+    // Match each sample with the tag whose latency is nearest
+    first_edge = ev_edge_time.size();
+    while (first_edge > 0 && ev_edge_time[first_edge - 1] > release_time) first_edge--;
+    for (int t = 0; t < TAGS; t++) begin
+      request_edges(t, issue_edge[t], return_edge[t]);
+      if (issue_edge[t] != first_edge + t || return_edge[t] < 0) begin
+        fail($sformatf("prof_rst_n trial %0d: tag %0d issued on edge %0d after the release, expected %0d", trial, t, issue_edge[t] - first_edge, t));
+        return;
+      end
+      due[t] = true_ticks(issue_edge[t], return_edge[t]);
+    end
+    first_sampled = -1;
+    foreach (samples[i]) begin
+      best = 0;
+      for (int t = 1; t < TAGS; t++) if (distance(samples[i], due[t]) < distance(samples[i], due[best])) best = t;
+      if (first_sampled < 0) first_sampled = best;
+      if (!within_tick(samples[i], due[best])) begin
+        fail($sformatf("prof_rst_n trial %0d: sample %0d, nearest request issued on edge %0d after the release has %0.2f ticks",
+                       trial, samples[i], best, due[best]));
+      end else if (best <= previous) begin
+        fail($sformatf("prof_rst_n trial %0d: sample %0d for the issue on edge %0d came after the one for edge %0d", trial, samples[i], best, previous));
+      end
+      seen[best] = 1'b1;
+      previous = best;
+    end
+
+    // Take every issue after the first one that gave a sample, and every one from 9 ns on
+    first_ns = first_sampled < 0 ? -1.0 : ev_edge_time[issue_edge[first_sampled]] - release_time;
+    for (int t = 0; t < TAGS; t++) begin
+      if (seen[t]) continue;
+      if (ev_edge_time[issue_edge[t]] - release_time >= SAMPLER_READY_NS) begin
+        fail($sformatf("prof_rst_n trial %0d: the issue on edge %0d, %0.2f ns after the release, gave no sample", trial, t,
+                       ev_edge_time[issue_edge[t]] - release_time));
+      end else if (first_sampled >= 0 && t > first_sampled) begin
+        fail($sformatf("prof_rst_n trial %0d: the issue on edge %0d gave no sample, though the one on edge %0d did", trial, t, first_sampled));
+      end
+    end
+    note($sformatf("sampler: prof_rst_n trial %0d released %0.3f ns after a prof_clk edge, %0d samples, first from the issue on edge %0d, %0.2f ns after the release",
+                   trial, phase, samples.size(), first_sampled, first_ns));
+  endtask
+
+  // Issue tag 1 before an ev_clk stop and return it on the given edge after the restart, and
+  // issue tag 2 on that edge and return it 200 cycles later. The restart edge is edge 1.
+  task automatic restart_sample_trial(input int trial, input int edge_number, input real stop_ns);
+    logic [15:0] stop_words [$];
+    logic [15:0] restart_words [$];
+    int issue_edge [3];
+    int return_edge [3];
+    real due [3];
+
+    request_edge.delete();
+    request_word.delete();
+    samples.delete();
+
+    // Stop after the word for the restart edge
+    stop_words.push_back(issue_word(1));
+    for (int i = 0; i < 19; i++) stop_words.push_back(16'h0000);
+    for (int i = 0; i < 199 + edge_number; i++) restart_words.push_back(16'h0000);
+    if (edge_number == 1) stop_words[19] = issue_word(2) | return_word(1);
+    else restart_words[0] = issue_word(2) | return_word(1);
+    restart_words[198 + edge_number] = return_word(2);
+    stop_after_program = 1'b1;
+    foreach (stop_words[i]) request_program.push_back(stop_words[i]);
+    wait (!ev_running);
+
+    // Restart at the clock's own period
+    #(stop_ns);
+    foreach (restart_words[i]) request_program.push_back(restart_words[i]);
+    ev_running = 1'b1;
+    while (request_program.size() > 0) @(negedge ev_clk);
+    #100;
+
+    // Compare the two samples with the edge times
+    for (int t = 1; t <= 2; t++) begin
+      request_edges(t, issue_edge[t], return_edge[t]);
+      due[t] = true_ticks(issue_edge[t], return_edge[t]);
+    end
+    if (samples.size() != 2) begin
+      fail($sformatf("restart trial %0d: %0d samples after a stop of %0.1f ns, expected 2", trial, samples.size(), stop_ns));
+      return;
+    end
+    if (!within_tick(samples[0], due[1])) begin
+      fail($sformatf("restart trial %0d: return on edge %0d after a stop of %0.1f ns gave %0d for %0.2f ticks", trial, edge_number, stop_ns,
+                     samples[0], due[1]));
+    end
+    if (!within_tick(samples[1], due[2])) begin
+      fail($sformatf("restart trial %0d: issue on edge %0d after a stop of %0.1f ns gave %0d for %0.2f ticks", trial, edge_number, stop_ns,
+                     samples[1], due[2]));
+    end
+    note($sformatf("sampler: stop of %0.1f ns, edge %0d: return sample %0d for %0.2f ticks, issue sample %0d for %0.2f ticks", stop_ns,
+                   edge_number, samples[0], due[1], samples[1], due[2]));
+  endtask
+
+  task automatic test_sampler();
+    int first_sampled;
+    real first_ns;
+    int earliest = 1000;
+    int latest = -1;
+    real earliest_ns = 1000.0;
+    real latest_ns = -1.0;
+    real stops [8] = '{20.0, 45.0, 90.0, 180.0, 370.0, 740.0, 1480.0, 2500.0};
+
+    note("sampler: SAMPLER.enable set, prof_rst_n for 40 ns at 8 phases, tags issued on edges 0 to 31 after the release");
+    cfg_write_word(WORD_SAMPLER, 32'h1);
+    for (int trial = 0; trial < 8; trial++) begin
+      prof_reset_trial(trial, (real'(trial) + 0.3) * prof_period / 8.0, first_sampled, first_ns);
+      if (first_sampled >= 0 && first_sampled < earliest) earliest = first_sampled;
+      if (first_sampled > latest) latest = first_sampled;
+      if (first_ns >= 0.0 && first_ns < earliest_ns) earliest_ns = first_ns;
+      if (first_ns > latest_ns) latest_ns = first_ns;
+    end
+    note($sformatf("sampler: after prof_rst_n the first issue to give a sample was on edge %0d to %0d after the release, %0.2f to %0.2f ns",
+                   earliest, latest, earliest_ns, latest_ns));
+
+    note("sampler: requests on the first and second edges after ev_clk stops of 20 ns to 2.5 us");
+    for (int trial = 0; trial < 16; trial++) begin
+      restart_sample_trial(trial, 1 + trial % 2, stops[trial / 2] + real'($urandom_range(900, 0)) / 1000.0);
+    end
+  endtask
+
+  // Run restart
+
+  // Count every line of every counter on every edge from one known edge, as the latency
+  // run does, so that a shadow names the edge that loaded it
+  task automatic count_every_edge();
+    logic [255:0] lines = '0;
+    for (int c = 0; c < counters; c++) begin
+      cfg_write_word(8 * c, {8'h00, 8'h00, 8'(line_of(c)), 6'b0, 1'b1, 1'b1});
+      lines[line_of(c)] = 1'b1;
+    end
+    @(negedge ev_clk);
+    events = lines;
+    first_event_edge = ev_edge_time.size();
+  endtask
+
+  // Stop ev_clk after the slice has drained epoch k - 1, change the epoch to k during the
+  // stop, restart 100 to 400 ns later, and change it to k + 1 at the given number of periods
+  // after the first edge (negative: before it). Records of k may come first, in counter
+  // order and possibly cut off. Then the C records of k + 1 must come exactly once each, in
+  // counter order, all loaded on edge 5 or 6 of the change.
+  task automatic restart_epoch_trial(input int trial, input int k, input real periods, ref int outcome [3]);
+    real last_edge;
+    int grid;
+    real restart;
+    real first_rise;
+    real change;
+    int first_edge;
+    int latched;
+    int old_records = 0;
+    int new_records = 0;
+    bit wrong = 1'b0;
+    string order;
+    logic [47:0] value;
+    logic [63:0] record;
+    real limit;
+    string what = $sformatf("restart trial %0d (k + 1 at %0.2f periods)", trial, periods);
+
+    // Stop while high, so that the clock falls at the next half period and stays low
+    @(posedge ev_clk);
+    last_edge = $realtime;
+    ev_running = 1'b0;
+    #20;
+    records.delete();
+    epoch = gray(k);
+
+    // Restart a quarter period after a point of the clock's grid, so that the first rising
+    // edge comes a quarter period later
+    grid = int'($ceil(($realtime + real'($urandom_range(400, 100)) - last_edge) / (ev_period / 2.0)));
+    restart = last_edge + real'(grid) * ev_period / 2.0 + ev_period / 4.0;
+    first_rise = restart + ev_period / 4.0;
+    change = first_rise + periods * ev_period;
+    fork
+      begin
+        #(restart - $realtime);
+        ev_running = 1'b1;
+      end
+      begin
+        #(change - $realtime);
+        epoch = gray(k + 1);
+      end
+    join
+
+    // Collect the records of k + 1, and any that follow them
+    limit = $realtime + 200.0;
+    while ($realtime < limit) begin
+      @(negedge prof_clk);
+      new_records = 0;
+      foreach (records[i]) if (records[i][63:55] == 9'(k + 1)) new_records++;
+      if (new_records >= counters) break;
+    end
+    #60;
+
+    // Check the order
+    new_records = 0;
+    order = "";
+    foreach (records[i]) begin
+      record = records[i];
+      if (record[63:55] == 9'(k) && new_records == 0) begin
+        if (record[52:48] != 5'(old_records)) fail($sformatf("%s: record of epoch %0d for counter %0d where %0d was due", what, k, record[52:48], old_records));
+        old_records++;
+      end else if (record[63:55] == 9'(k + 1)) begin
+        if (record[52:48] != 5'(new_records)) wrong = 1'b1;
+        order = {order, $sformatf(" %0d", record[52:48])};
+        new_records++;
+      end else begin
+        fail($sformatf("%s: record of epoch %0d counter %0d, expected epochs %0d and %0d", what, record[63:55], record[52:48], k, k + 1));
+      end
+    end
+    if (wrong || new_records > counters) fail($sformatf("%s: records of epoch %0d came for counters%s", what, k + 1, order));
+    if (new_records < counters) fail($sformatf("%s: %0d of %0d records of epoch %0d", what, new_records, counters, k + 1));
+    if (new_records != counters) return;
+
+    // Find the loading edge from the shadows, counting from the first edge at or after the change
+    first_edge = ev_edge_time.size() - 1;
+    while (first_edge > 0 && ev_edge_time[first_edge - 1] >= change - 0.0001) first_edge--;
+    value = '0;
+    foreach (records[i]) begin
+      if (records[i][63:55] != 9'(k + 1)) continue;
+      if (records[i][52:48] == 5'd0) value = records[i][47:0];
+      else if (records[i][47:0] != value) fail($sformatf("%s: counter %0d shadow %0d, counter 0 shadow %0d", what, records[i][52:48], records[i][47:0], value));
+    end
+    latched = int'(longint'(value) + first_event_edge + 4);
+    if (latched - first_edge < 4 || latched - first_edge > 5) begin
+      fail($sformatf("%s: shadows of epoch %0d loaded on edge %0d of the change, expected 5 or 6", what, k + 1, latched - first_edge + 1));
+    end
+    outcome[old_records == 0 ? 0 : old_records == counters ? 1 : 2]++;
+  endtask
+
+  task automatic test_restart();
+    int outcome [3] = '{0, 0, 0};
+    real fractions [3] = '{-0.6, -0.1, 0.4};
+    int k = 2;
+    logic [31:0] data;
+
+    cfg_read_word(WORD_INFO, data);
+    counters = int'(data[7:0]);
+    note($sformatf("restart: C = %0d, epoch changes to k during an ev_clk stop and to k + 1 at 0 to 31 periods after the restart", counters));
+    count_every_edge();
+    epoch = gray(1);
+    #100;
+    for (int trial = 0; trial < 96; trial++) begin
+      restart_epoch_trial(trial, k, real'(trial / 3) + fractions[trial % 3] + real'($urandom_range(100, 0)) / 1000.0, outcome);
+      k = (k + 2) % 510;
+      if (trial % 24 == 23) note($sformatf("restart: %0d trials done", trial + 1));
+    end
+    note($sformatf("restart: epoch k sent whole in %0d trials, cut off in %0d, not at all in %0d", outcome[1], outcome[2], outcome[0]));
+  endtask
+
+  // Run ctrl
+
+  localparam int LINE_OLD = 8'h12;
+  localparam int LINE_NEW = 8'h56;
+  localparam int LINE_MIXED = 8'h52;
+
+  function automatic logic [31:0] counter_ctrl(bit enable, bit clear, int select, logic [7:0] match, logic [7:0] mask);
+    logic [7:0] select_bits = select[7:0];
+    return {mask, match, select_bits, 6'b0, clear, enable};
+  endfunction
+
+  task automatic read_value(input int c, output logic [47:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    cfg_read_word(8 * c + WORD_VALUE_LO, low);
+    cfg_read_word(8 * c + WORD_VALUE_LO + 1, high);
+    value = {high[15:0], low};
+  endtask
+
+  // Write CTRL with enable, clear and line 0x12, then clear with line 0x56 while only line
+  // 0x52 is high, which takes the group of 0x56 and the position of 0x12. No selected line
+  // was ever high, so the counter must read 0.
+  task automatic mixed_line_trial(int trial, int c, bit enable);
+    logic [47:0] value;
+    @(negedge ev_clk);
+    events = '0;
+    events[LINE_MIXED] = 1'b1;
+    ctx = 8'($urandom);
+    cfg_write_word(8 * c, counter_ctrl(1'b1, 1'b1, LINE_OLD, 8'h00, 8'h00));
+    #(20.0 + real'($urandom_range(40000, 0)) / 1000.0);
+    cfg_write_word(8 * c, counter_ctrl(enable, 1'b1, LINE_NEW, 8'h00, 8'h00));
+    #30;
+    read_value(c, value);
+    if (value != 0) fail($sformatf("ctrl trial %0d: counter %0d reads %0d after a clear to line 0x%02h with enable %0d, expected 0", trial, c, value, LINE_NEW, enable));
+  endtask
+
+  // Hold both lines high from edge first to edge last and write CTRL in between. The write
+  // takes effect on an edge w. The events up to edge w - 4 count by the old fields, those
+  // from w on by the new ones, and the three in between are lost.
+  task automatic in_flight_trial(input int trial, input int c, input logic [31:0] old_ctrl, input logic [31:0] new_ctrl,
+                                 input int old_line, input int new_line, input bit mixed, input logic [7:0] context_id);
+    int first;
+    int last;
+    logic [47:0] value;
+
+    @(negedge ev_clk);
+    events = '0;
+    ctx = context_id;
+    cfg_write_word(8 * c, old_ctrl | 32'h2);
+    repeat (8) @(negedge ev_clk);
+    events[old_line] = 1'b1;
+    events[new_line] = 1'b1;
+    events[LINE_MIXED] = mixed;
+    first = ev_edge_time.size();
+    repeat (6 + $urandom_range(12, 0)) @(negedge ev_clk);
+    #(real'($urandom_range(900, 0)) / 1000.0);
+    cfg_write_word(8 * c, new_ctrl);
+    repeat (4 + $urandom_range(8, 0)) @(negedge ev_clk);
+    events = '0;
+    last = ev_edge_time.size() - 1;
+    repeat (8) @(negedge ev_clk);
+    read_value(c, value);
+    if (value != 48'(last - first + 1 - 3)) begin
+      fail($sformatf("ctrl trial %0d: counter %0d counted %0d of %0d edges across CTRL 0x%08h to 0x%08h, expected %0d", trial, c, value,
+                     last - first + 1, old_ctrl, new_ctrl, last - first + 1 - 3));
+    end
+  endtask
+
+  // Write CTRL with clear and new fields that count nothing, while the old fields and the
+  // mixed line count on every edge. The counter must read 0.
+  task automatic clear_trial(input int trial, input int c, input logic [31:0] old_ctrl, input logic [31:0] new_ctrl,
+                             input logic [255:0] lines, input logic [7:0] context_id);
+    logic [47:0] value;
+    @(negedge ev_clk);
+    events = '0;
+    ctx = context_id;
+    cfg_write_word(8 * c, old_ctrl | 32'h2);
+    @(negedge ev_clk);
+    events = lines;
+    repeat (6 + $urandom_range(12, 0)) @(negedge ev_clk);
+    #(real'($urandom_range(900, 0)) / 1000.0);
+    cfg_write_word(8 * c, new_ctrl | 32'h2);
+    repeat (4 + $urandom_range(8, 0)) @(negedge ev_clk);
+    events = '0;
+    repeat (8) @(negedge ev_clk);
+    read_value(c, value);
+    if (value != 0) fail($sformatf("ctrl trial %0d: counter %0d reads %0d after CTRL 0x%08h to 0x%08h with clear, expected 0", trial, c, value, old_ctrl, new_ctrl));
+  endtask
+
+  // The clocks' pattern repeats after 1,000 ev_clk periods, 909 prof_clk periods at the
+  // rated clocks. A write started on the same prof_clk edge of the pattern takes effect on
+  // the same ev_clk edge, so one trial can find that edge and later ones can place events
+  // around it.
+  localparam int PATTERN_EDGES = 1000;
+
+  // Start a CTRL write at time start, a falling prof_clk edge, with line held high on edge
+  // event_edge alone, or on every edge from event_edge to last_edge. Return the counter's value.
+  task automatic timed_write(input real start, input int c, input logic [31:0] old_ctrl, input logic [31:0] new_ctrl,
+                             input int line, input int event_edge, input int last_edge, output logic [47:0] value);
+    if ($realtime > start - 300.0) begin
+      fail($sformatf("ctrl: a timed write at %0.3f ns was called too late", start));
+      value = '1;
+      return;
+    end
+    cfg_write_word(8 * c, old_ctrl | 32'h2);
+    fork
+      begin
+        #(start - 0.3 - $realtime);
+        cfg_write_word(8 * c, new_ctrl);
+      end
+      begin
+        while (ev_edge_time.size() < event_edge) @(negedge ev_clk);
+        events[line] = 1'b1;
+        while (ev_edge_time.size() <= last_edge) @(negedge ev_clk);
+        events[line] = 1'b0;
+      end
+    join
+    repeat (8) @(negedge ev_clk);
+    read_value(c, value);
+  endtask
+
+  // Find edge w from a write that sets clear and keeps the fields, with the line high on
+  // every edge around it. The events from w on count, the earlier ones are cleared or lost.
+  task automatic find_write_edge(input real start, input int c, input int near_edge, output int write_edge);
+    logic [47:0] value;
+    int last = near_edge + 60;
+    timed_write(start, c, counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h00, 8'h00), counter_ctrl(1'b1, 1'b1, LINE_OLD, 8'h00, 8'h00), LINE_OLD,
+                near_edge - 60, last, value);
+    write_edge = last + 1 - int'(value);
+  endtask
+
+  function automatic string edge_name(int offset);
+    return offset < 0 ? $sformatf("w%0d", offset) : $sformatf("w+%0d", offset);
+  endfunction
+
+  // Place one event around edge w at several phases of the write against ev_clk
+  task automatic boundary_edges();
+    real start;
+    real anchor;
+    int near_edge;
+    int write_edge;
+    int again;
+    int c;
+    int trial = 0;
+    int offset [8] = '{-4, -3, -1, 0, -1, -4, 0, -5};
+    bit old_line [8] = '{1, 1, 1, 0, 0, 1, 0, 1};
+    bit clear [8] = '{0, 0, 0, 0, 0, 1, 1, 1};
+    bit counted [8] = '{1, 0, 0, 1, 0, 0, 1, 0};
+    logic [47:0] value;
+    string got;
+
+    if (prof_period * $floor(real'(PATTERN_EDGES) * ev_period / prof_period + 0.5) != real'(PATTERN_EDGES) * ev_period) begin
+      fail($sformatf("ctrl: prof_clk at %0.3f ns does not repeat with ev_clk every %0d ev_clk periods", prof_period, PATTERN_EDGES));
+      return;
+    end
+    @(negedge prof_clk);
+    anchor = $realtime + 400.0;
+    for (int phase = 0; phase < 4; phase++) begin
+      c = (5 * phase + 2) % counters;
+      start = anchor + real'(phase) * (real'(10 * PATTERN_EDGES) * ev_period + 7.0 * prof_period);
+      near_edge = ev_edge_time.size() + int'((start - $realtime) / ev_period);
+      find_write_edge(start, c, near_edge, write_edge);
+      got = "";
+      for (int k = 0; k < 8; k++) begin
+        start += real'(PATTERN_EDGES) * ev_period;
+        timed_write(start, c, counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h00, 8'h00), counter_ctrl(1'b1, clear[k], LINE_NEW, 8'h00, 8'h00),
+                    old_line[k] ? LINE_OLD : LINE_NEW, write_edge + (k + 1) * PATTERN_EDGES + offset[k],
+                    write_edge + (k + 1) * PATTERN_EDGES + offset[k], value);
+        got = {got, $sformatf(" %0d", value)};
+        if (value != 48'(counted[k])) begin
+          fail($sformatf("ctrl boundary trial %0d: line 0x%02h high on edge %0s of a write %0s clear gave %0d, expected %0d", trial,
+                         old_line[k] ? LINE_OLD : LINE_NEW, edge_name(offset[k]), clear[k] ? "with" : "without", value, counted[k]));
+        end
+        trial++;
+      end
+      start += real'(PATTERN_EDGES) * ev_period;
+      find_write_edge(start, c, write_edge + 9 * PATTERN_EDGES, again);
+      if (again != write_edge + 9 * PATTERN_EDGES) fail($sformatf("ctrl: the write moved from edge w to %0s at the same phase", edge_name(again - write_edge - 9 * PATTERN_EDGES)));
+      note($sformatf("ctrl: phase %0d, events on w-4, w-3, w-1, w, w-1, w-4, w, w-5 gave%0s", phase, got));
+    end
+  endtask
+
+  task automatic test_ctrl();
+    logic [31:0] data;
+    logic [255:0] lines;
+    int c;
+
+    cfg_read_word(WORD_INFO, data);
+    counters = int'(data[7:0]);
+
+    note("ctrl: CTRL cleared from line 0x12 to line 0x56 while only line 0x52 is high, 24 trials");
+    for (int trial = 0; trial < 24; trial++) mixed_line_trial(trial, (5 * trial) % counters, trial % 2);
+
+    note("ctrl: CTRL written while both the old and the new line are high on every edge, 24 trials");
+    for (int trial = 0; trial < 24; trial++) begin
+      c = (7 * trial + 3) % counters;
+      case (trial % 6)
+        0: in_flight_trial(trial, c, counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h00, 8'h00), counter_ctrl(1'b1, 1'b0, LINE_NEW, 8'h00, 8'h00),
+                           LINE_OLD, LINE_NEW, 1'b0, 8'h3C);
+        1: in_flight_trial(trial, c, counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h00, 8'h00), counter_ctrl(1'b1, 1'b0, LINE_NEW, 8'h00, 8'h00),
+                           LINE_OLD, LINE_NEW, 1'b1, 8'h3C);
+        2: in_flight_trial(trial, c, counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h3C, 8'hF0), counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h0C, 8'h0F),
+                           LINE_OLD, LINE_OLD, 1'b1, 8'h3C);
+        3: in_flight_trial(trial, c, counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h00, 8'h00), counter_ctrl(1'b1, 1'b0, 8'h1A, 8'h00, 8'h00),
+                           LINE_OLD, 8'h1A, 1'b1, 8'h3C);
+        4: in_flight_trial(trial, c, counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h00, 8'h00), counter_ctrl(1'b1, 1'b0, 8'h72, 8'h00, 8'h00),
+                           LINE_OLD, 8'h72, 1'b1, 8'h3C);
+        default: in_flight_trial(trial, c, counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h00, 8'h00), counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h00, 8'h00),
+                                 LINE_OLD, LINE_OLD, 1'b1, 8'h3C);
+      endcase
+    end
+
+    note("ctrl: CTRL cleared to fields that count nothing while the old fields count on every edge, 18 trials");
+    for (int trial = 0; trial < 18; trial++) begin
+      c = (11 * trial + 1) % counters;
+      lines = '0;
+      lines[LINE_OLD] = 1'b1;
+      lines[LINE_MIXED] = 1'b1;
+      case (trial % 3)
+        0: clear_trial(trial, c, counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h00, 8'h00), counter_ctrl(1'b1, 1'b0, LINE_NEW, 8'h00, 8'h00), lines, 8'h3C);
+        1: begin
+          lines[LINE_NEW] = 1'b1;
+          clear_trial(trial, c, counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h00, 8'h00), counter_ctrl(1'b0, 1'b0, LINE_NEW, 8'h00, 8'h00), lines, 8'h3C);
+        end
+        default: clear_trial(trial, c, counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'h3C, 8'hFF), counter_ctrl(1'b1, 1'b0, LINE_OLD, 8'hC3, 8'hFF), lines, 8'h3C);
+      endcase
+    end
+
+    note("ctrl: one event on each edge around the write's edge w, 32 trials at 4 phases");
+    events = '0;
+    boundary_edges();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
     void'($value$plusargs("seed=%d", seed));
@@ -405,6 +1018,9 @@ module paros_slice_tb;
     #40;
     if (test_name == "latency") test_latency();
     else if (test_name == "ports") test_ports();
+    else if (test_name == "ctrl") test_ctrl();
+    else if (test_name == "sampler") test_sampler();
+    else if (test_name == "restart") test_restart();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end

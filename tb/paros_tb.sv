@@ -320,6 +320,21 @@ module paros_tb;
   int vector_next [QUADRANTS];
   int vector_end [QUADRANTS];
   logic [15:0] sampler_program [QUADRANTS][$];
+  logic [255:0] held_lines [QUADRANTS];
+  logic [255:0] window_lines [QUADRANTS];
+  int window_left [QUADRANTS];
+  bit stop_after_program [QUADRANTS];
+
+  // Rising ev_clk edges of each quadrant, numbered from 0, with the times of the latest ones
+  localparam int EDGE_RING = 8192;
+  longint ev_edge_count [QUADRANTS];
+  real ev_edge_ring [QUADRANTS][EDGE_RING];
+
+  // Program words that carried a request, with the quadrant and the edge that registered each
+  bit request_log_on = 1'b0;
+  int request_quadrant [$];
+  logic [15:0] request_word [$];
+  longint request_edge [$];
 
   // Random request traffic
   bit traffic_issue [QUADRANTS];
@@ -411,6 +426,11 @@ module paros_tb;
         end
       end
     end
+    lines = lines | held_lines[q];
+    if (window_left[q] > 0) begin
+      lines = lines | window_lines[q];
+      window_left[q]--;
+    end
     ctx = (ctx_fixed[q] & ~ctx_random[q]) | (8'($urandom) & ctx_random[q]);
     if (vector_next[q] < vector_end[q]) begin
       {ctx, lines} = filter_stimulus[vector_next[q]];
@@ -420,7 +440,21 @@ module paros_tb;
     q_ctx[q] = ctx;
 
     // Drive issue and return
-    if (sampler_program[q].size() > 0) word = sampler_program[q].pop_front();
+    if (sampler_program[q].size() > 0) begin
+      word = sampler_program[q].pop_front();
+      if (request_log_on && (word[15] || word[7])) begin
+        request_quadrant.push_back(q);
+        request_word.push_back(word);
+        request_edge.push_back(ev_edge_count[q]);
+      end
+
+      // Stop ev_clk while it is low, so that this word is registered on the first edge
+      // after the restart
+      if (sampler_program[q].size() == 0 && stop_after_program[q]) begin
+        ev_running[q] = 1'b0;
+        stop_after_program[q] = 1'b0;
+      end
+    end
     else if (tag_busy[q] != 0 || traffic_issue[q]) word = traffic_step(q);
     q_issue_valid[q] = word[15];
     q_issue_tag[q] = word[12:8];
@@ -431,6 +465,11 @@ module paros_tb;
 
   for (genvar q = 0; q < QUADRANTS; q++) begin : g_quadrant
     always @(negedge quadrant_clk[q]) quadrant_step(q);
+
+    always @(posedge quadrant_clk[q]) begin
+      ev_edge_ring[q][ev_edge_count[q] % EDGE_RING] = $realtime;
+      ev_edge_count[q]++;
+    end
   end
 
   task automatic burst(int q, int counter, int cycles);
@@ -441,7 +480,7 @@ module paros_tb;
 
   task automatic wait_bursts();
     for (int q = 0; q < QUADRANTS; q++) begin
-      while (burst_busy[q] > 0 || vector_next[q] < vector_end[q] || sampler_program[q].size() > 0) begin
+      while (burst_busy[q] > 0 || vector_next[q] < vector_end[q] || sampler_program[q].size() > 0 || window_left[q] > 0) begin
         @(negedge quadrant_clk[q]);
       end
     end
@@ -987,6 +1026,49 @@ module paros_tb;
     end
     note($sformatf("%s: histogram total %0d, samples due %0d, optional %0d", what, total, needed, optional));
   endfunction
+
+  // Add a sample by its true latency in prof_clk periods, allowing one tick
+  function automatic void add_ticks_item(real ticks, int shift, bit needed);
+    longint low = longint'($ceil(ticks - 1.02));
+    longint high = longint'($floor(ticks + 1.02));
+    if (low < 0) low = 0;
+    item_low.push_back(needed ? tick_bin(low, shift) : 0);
+    item_high.push_back(needed ? tick_bin(high, shift) : BINS - 1);
+    item_needed.push_back(needed);
+  endfunction
+
+  function automatic real ev_edge_time(int q, longint edge_number);
+    return ev_edge_ring[q][edge_number % EDGE_RING];
+  endfunction
+
+  // Find the edges that registered the last issue of a tag of quadrant q and its return
+  task automatic logged_request(input int q, input int tag, output longint issue_edge, output longint return_edge);
+    issue_edge = -1;
+    return_edge = -1;
+    foreach (request_word[i]) begin
+      if (request_quadrant[i] != q) continue;
+      if (request_word[i][15] && request_word[i][12:8] == 5'(tag)) begin
+        issue_edge = request_edge[i];
+        return_edge = -1;
+      end
+      if (request_word[i][7] && request_word[i][4:0] == 5'(tag) && issue_edge >= 0 && return_edge < 0) return_edge = request_edge[i];
+    end
+  endtask
+
+  function automatic void clear_request_log();
+    request_quadrant.delete();
+    request_word.delete();
+    request_edge.delete();
+  endfunction
+
+  // True latency of a logged request in prof_clk periods
+  task automatic logged_ticks(input int q, input int tag, output real ticks, output longint issue_edge);
+    longint return_edge;
+    logged_request(q, tag, issue_edge, return_edge);
+    ticks = -1.0;
+    if (issue_edge < 0 || return_edge < 0) fail($sformatf("request log holds no issue and return of tag %0d in quadrant %0d", tag, q));
+    else ticks = (ev_edge_time(q, return_edge) - ev_edge_time(q, issue_edge)) / prof_period;
+  endtask
 
   // A clear erases the samples binned before it, and samples around it may go either way
   real hist_clear_start = -1.0e12;
@@ -1904,6 +1986,113 @@ module paros_tb;
     end
   endtask
 
+  // Samples after prof_rst_n
+
+  localparam int RESET_TAGS = 14;
+
+  // Pulse prof_rst_n for its minimum length with every sampler enabled. Each slice issues
+  // tag t on consecutive edges from the release and returns it 16 + 8t cycles later, so
+  // that at shift 0 every sample names its tag by its bin. A sample must be within one tick
+  // of its request. Once an issue gives a sample every later one must, and so must every
+  // issue registered 9 ns or more after the release.
+  task automatic sampler_after_prof_reset();
+    logic [15:0] program_words [$];
+    logic [31:0] data;
+    bit error;
+    real release_time;
+    longint first_edge;
+    longint issue_edge;
+    real ticks [QUADRANTS][RESET_TAGS];
+    int low [RESET_TAGS];
+    int high [RESET_TAGS];
+    int issued_on [QUADRANTS][RESET_TAGS];
+    real issued_ns [QUADRANTS][RESET_TAGS];
+    bit seen [RESET_TAGS];
+    longint counts [BINS];
+    int first_tag;
+    int owner;
+
+    for (int i = 0; i <= 16 + 9 * (RESET_TAGS - 1); i++) program_words.push_back(16'h0000);
+    for (int t = 0; t < RESET_TAGS; t++) begin
+      program_words[t] |= {1'b1, 2'b00, 5'(t), 8'h00};
+      program_words[16 + 9 * t] |= {8'h00, 1'b1, 2'b00, 5'(t)};
+    end
+    for (int q = 0; q < QUADRANTS; q++) write_reg(slice_reg(q, WORD_SAMPLER), 32'h1);
+    clear_histograms(32'h1);
+    clear_request_log();
+    request_log_on = 1'b1;
+
+    // Start the programs at the release
+    #(real'($urandom_range(1000, 0)) / 1000.0);
+    pulse_prof_reset(40.0);
+    release_time = $realtime;
+    for (int q = 0; q < QUADRANTS; q++) begin
+      foreach (program_words[i]) sampler_program[q].push_back(program_words[i]);
+    end
+
+    // Enable the histograms at shift 0 once the release has reached hclk
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      bus_write(REG_HIST_CTRL, 32'h1, error);
+      if (!error) break;
+    end
+    if (error) fail("resets: HIST_CTRL write still ends in ERROR after prof_rst_n");
+    wait_bursts();
+    request_log_on = 1'b0;
+    #300;
+
+    // Take the edge times before the ring of recent edges moves on
+    for (int q = 0; q < QUADRANTS; q++) begin
+      first_edge = ev_edge_count[q];
+      while (first_edge > ev_edge_count[q] - EDGE_RING + 1 && ev_edge_time(q, first_edge - 1) > release_time) first_edge--;
+      for (int t = 0; t < RESET_TAGS; t++) begin
+        logged_ticks(q, t, ticks[q][t], issue_edge);
+        issued_on[q][t] = int'(issue_edge - first_edge);
+        issued_ns[q][t] = ev_edge_time(q, issue_edge) - release_time;
+      end
+    end
+
+    for (int q = 0; q < QUADRANTS; q++) begin
+      for (int t = 0; t < RESET_TAGS; t++) begin
+        low[t] = tick_bin(longint'($ceil(ticks[q][t] - 1.02)), 0);
+        high[t] = tick_bin(longint'($floor(ticks[q][t] + 1.02)), 0);
+        seen[t] = 1'b0;
+      end
+
+      // Give each count to the tag whose window holds its bin
+      read_bins(q, BINS - 1, counts);
+      first_tag = -1;
+      for (int b = 0; b < BINS; b++) begin
+        if (counts[b] == 0) continue;
+        owner = -1;
+        for (int t = 0; t < RESET_TAGS; t++) if (b >= low[t] && b <= high[t]) owner = t;
+        if (owner < 0 || counts[b] > 1 || seen[owner]) begin
+          fail($sformatf("resets: histogram %0d bin %0d counted %0d after prof_rst_n, which no request explains (%0s)", q, b, counts[b],
+                         nearest_request(b, ticks[q], issued_on[q])));
+        end else begin
+          seen[owner] = 1'b1;
+        end
+      end
+      for (int t = 0; t < RESET_TAGS; t++) if (seen[t] && first_tag < 0) first_tag = t;
+      for (int t = 0; t < RESET_TAGS; t++) begin
+        if (seen[t]) continue;
+        if (issued_ns[q][t] >= 9.0) begin
+          fail($sformatf("resets: slice %0d issue on edge %0d, %0.2f ns after prof_rst_n rose, gave no sample", q, issued_on[q][t], issued_ns[q][t]));
+        end else if (first_tag >= 0 && t > first_tag) begin
+          fail($sformatf("resets: slice %0d issue on edge %0d after prof_rst_n gave no sample, the one on edge %0d did", q, issued_on[q][t],
+                         issued_on[q][first_tag]));
+        end
+      end
+      note($sformatf("resets: slice %0d counted bins%0s after prof_rst_n, the first sample from the issue on edge %0d, %0.2f ns after the release",
+                     q, counted_bins(counts), first_tag < 0 ? -1 : issued_on[q][first_tag], first_tag < 0 ? -1.0 : issued_ns[q][first_tag]));
+    end
+  endtask
+
+  function automatic string nearest_request(int bin, real ticks [RESET_TAGS], int issued_on [RESET_TAGS]);
+    int best = 0;
+    for (int t = 1; t < RESET_TAGS; t++) if ((ticks[t] - bin) * (ticks[t] - bin) < (ticks[best] - bin) * (ticks[best] - bin)) best = t;
+    return $sformatf("nearest is the issue on edge %0d, %0.2f ticks", issued_on[best], ticks[best]);
+  endfunction
+
   task automatic test_resets();
     int first;
     logic [5:0] mask;
@@ -1955,6 +2144,10 @@ module paros_tb;
     note($sformatf("resets: checking %0d snapshots on the trace link", segment_epoch.size() - first));
     check_link_after_resets(first, "resets");
     for (int q = 0; q < QUADRANTS; q++) check_traffic_histogram(q, 2, BINS - 1, counts);
+
+    // Sample right after prof_rst_n
+    note("resets: requests on the first edges after prof_rst_n, with every sampler enabled");
+    sampler_after_prof_reset();
   endtask
 
   // Run ahbreset
@@ -2233,6 +2426,65 @@ module paros_tb;
     note("ids: counter registers of every slice read back");
   endtask
 
+  // CTRL writes with events in flight
+
+  localparam int LINE_OLD = 8'h12;
+  localparam int LINE_NEW = 8'h56;
+  localparam int LINE_MIXED = 8'h52;
+
+  // Clear a counter from line 0x12 to line 0x56 while only line 0x52 is high, which has the
+  // group of 0x56 and the position of 0x12, and then hold the old and the new line high on
+  // every edge across a write of the new select. A write that takes effect on edge w counts
+  // the events up to edge w - 4 by the old fields and those from edge w on by the new ones,
+  // and loses the three in between.
+  task automatic ctrl_in_flight();
+    int q;
+    int c;
+    int edges = 150;
+    logic [47:0] value;
+
+    note("ids: CTRL cleared from line 0x12 to line 0x56 while only line 0x52 is high, 24 trials");
+    for (int trial = 0; trial < 24; trial++) begin
+      q = trial % 4;
+      c = (5 * (trial / 4) + q) % counters;
+      held_lines[q] = '0;
+      held_lines[q][LINE_MIXED] = 1'b1;
+      write_reg(slice_reg(q, 8 * c + WORD_CTRL), counter_ctrl(1'b1, 1'b1, LINE_OLD, 8'h00, 8'h00));
+      #(20.0 + real'($urandom_range(40000, 0)) / 1000.0);
+      write_reg(slice_reg(q, 8 * c + WORD_CTRL), counter_ctrl(trial % 8 < 4, 1'b1, LINE_NEW, 8'h00, 8'h00));
+      #30;
+      read_counter(q, c, 1'b0, value);
+      if (value != 0) begin
+        fail($sformatf("slice %0d counter %0d reads %0d after a clear from line 0x%02h to line 0x%02h with enable %0d, expected 0", q, c,
+                       value, LINE_OLD, LINE_NEW, trial % 8 < 4));
+      end
+      held_lines[q] = '0;
+    end
+
+    note($sformatf("ids: CTRL written from line 0x12 to line 0x56 while both are high on %0d edges, 8 trials", edges));
+    for (int trial = 0; trial < 8; trial++) begin
+      q = trial % 4;
+      c = (3 * trial + 1) % counters;
+      write_reg(slice_reg(q, 8 * c + WORD_CTRL), counter_ctrl(1'b1, 1'b1, LINE_OLD, 8'h00, 8'h00));
+      wait_ev_cycles(q, 8);
+      window_lines[q] = '0;
+      window_lines[q][LINE_OLD] = 1'b1;
+      window_lines[q][LINE_NEW] = 1'b1;
+      window_lines[q][LINE_MIXED] = trial >= 4;
+      window_left[q] = edges;
+      wait_ev_cycles(q, 12 + $urandom_range(12, 0));
+      write_reg(slice_reg(q, 8 * c + WORD_CTRL), counter_ctrl(1'b1, 1'b0, LINE_NEW, 8'h00, 8'h00));
+      if (window_left[q] < 8) fail($sformatf("ids: the CTRL write ended %0d edges before the lines fell", window_left[q]));
+      wait_bursts();
+      wait_ev_cycles(q, 8);
+      read_counter(q, c, 1'b0, value);
+      if (value != 48'(edges - 3)) begin
+        fail($sformatf("slice %0d counter %0d counted %0d events of %0d edges across a write from line 0x%02h to line 0x%02h, expected %0d", q, c,
+                       value, edges, LINE_OLD, LINE_NEW, edges - 3));
+      end
+    end
+  endtask
+
   task automatic test_ids();
     int interval = 8 * counters + 200;
     int first;
@@ -2302,6 +2554,7 @@ module paros_tb;
 
     sweep_selects();
     read_back_registers();
+    ctrl_in_flight();
   endtask
 
   // Run fifo
@@ -3453,6 +3706,99 @@ module paros_tb;
     end
   endtask
 
+  // Stop each quadrant's ev_clk for its own time with requests around the stop. Tags 3 and
+  // 1 are issued 24 and 12 edges before the first edge after the restart and returned on
+  // edges 2 and 1 after it. Tags 2 and 4 are issued on edges 1 and 2 and returned 40 and 56
+  // cycles later. Every sample must be within one tick of the time between its edges.
+  task automatic sampler_restart_round(input string what, input real stop_ns [QUADRANTS], input int shift);
+    longint counts [BINS];
+    logic [31:0] data;
+    longint issue_edge;
+    real ticks [QUADRANTS][4];
+    logic [15:0] stop_words [$];
+    logic [15:0] restart_words [$];
+
+    note($sformatf("corners: requests on the first two edges after ev_clk stops of %0s", what));
+    clear_histograms(32'h1 | (32'(shift) << 8));
+    clear_request_log();
+    request_log_on = 1'b1;
+    for (int i = 0; i < 25; i++) stop_words.push_back(16'h0000);
+    stop_words[0] = {1'b1, 2'b00, 5'd3, 8'h00};
+    stop_words[12] = {1'b1, 2'b00, 5'd1, 8'h00};
+    stop_words[24] = {1'b1, 2'b00, 5'd2, 1'b1, 2'b00, 5'd1};
+    for (int i = 0; i < 57; i++) restart_words.push_back(16'h0000);
+    restart_words[0] = {1'b1, 2'b00, 5'd4, 1'b1, 2'b00, 5'd3};
+    restart_words[39] = {8'h00, 1'b1, 2'b00, 5'd2};
+    restart_words[56] = {8'h00, 1'b1, 2'b00, 5'd4};
+
+    // Stop after the word of the restart edge, and restart at the clock's own period
+    for (int q = 0; q < QUADRANTS; q++) begin
+      stop_after_program[q] = 1'b1;
+      foreach (stop_words[i]) sampler_program[q].push_back(stop_words[i]);
+    end
+    fork
+      restart_after_stop(0, stop_ns[0], restart_words);
+      restart_after_stop(1, stop_ns[1], restart_words);
+      restart_after_stop(2, stop_ns[2], restart_words);
+      restart_after_stop(3, stop_ns[3], restart_words);
+    join
+    wait_bursts();
+    request_log_on = 1'b0;
+    #300;
+
+    for (int q = 0; q < QUADRANTS; q++) begin
+      for (int t = 1; t <= 4; t++) logged_ticks(q, t, ticks[q][t - 1], issue_edge);
+    end
+    // Read only the bins of the four windows. The slice made four samples, so a sample
+    // that misses its window leaves it empty.
+    for (int q = 0; q < QUADRANTS; q++) begin
+      clear_items();
+      for (int t = 0; t < 4; t++) add_ticks_item(ticks[q][t], shift, 1'b1);
+      for (int b = 0; b < BINS; b++) counts[b] = 0;
+      for (int b = 0; b < BINS; b++) begin
+        foreach (item_low[i]) begin
+          if (b >= item_low[i] && b <= item_high[i]) begin
+            read_reg(bin_word(q, b), data);
+            counts[b] = longint'(data);
+            break;
+          end
+        end
+      end
+      match_histogram($sformatf("histogram %0d after a stop of %0.1f ns", q, stop_ns[q]), counts);
+      note($sformatf("corners: histogram %0d counted bins%0s of the windows for latencies of %0.2f, %0.2f, %0.2f and %0.2f ticks", q, counted_bins(counts),
+                     ticks[q][0], ticks[q][1], ticks[q][2], ticks[q][3]));
+    end
+  endtask
+
+  function automatic string counted_bins(longint counts [BINS]);
+    string text = "";
+    for (int b = 0; b < BINS; b++) begin
+      if (counts[b] == 1) text = {text, $sformatf(" %0d", b)};
+      else if (counts[b] > 1) text = {text, $sformatf(" %0d (%0d times)", b, counts[b])};
+    end
+    return text;
+  endfunction
+
+  task automatic restart_after_stop(input int q, input real stop_ns, input logic [15:0] words [$]);
+    wait (!ev_running[q]);
+    #(stop_ns);
+    foreach (words[i]) sampler_program[q].push_back(words[i]);
+    ev_running[q] = 1'b1;
+  endtask
+
+  task automatic corner_sampler_restart();
+    real stop_ns [QUADRANTS];
+
+    for (int q = 0; q < QUADRANTS; q++) write_reg(slice_reg(q, WORD_SAMPLER), 32'h1);
+    stop_ns = '{23.3, 47.9, 71.4, 96.2};
+    sampler_restart_round("23 to 96 ns", stop_ns, 0);
+    stop_ns = '{88.1, 20.6, 59.7, 34.2};
+    sampler_restart_round("21 to 88 ns", stop_ns, 0);
+    stop_ns = '{2487.3, 415.8, 1592.4, 951.1};
+    sampler_restart_round("416 ns to 2.49 us at HIST_CTRL.shift 5", stop_ns, 5);
+    for (int q = 0; q < QUADRANTS; q++) write_reg(slice_reg(q, WORD_SAMPLER), 32'h0);
+  endtask
+
   task automatic test_corners();
     corner_reset_values();
     corner_read_only();
@@ -3462,6 +3808,7 @@ module paros_tb;
     corner_bank_readout();
     corner_absent_slices();
     corner_slice_timing();
+    corner_sampler_restart();
     corner_tick_crossing();
   endtask
 
@@ -3582,6 +3929,114 @@ module paros_tb;
                $sformatf("SNAP_STATUS of epoch %0d with ev_clk0 stopped", late_epoch));
     expect_reg(REG_SNAP_STATUS + 16'(4 * ((next_epoch - 1) % slots)), STATUS_FIELDS, status_word(next_epoch, 4'b0000),
                $sformatf("SNAP_STATUS of epoch %0d after a late drain", next_epoch));
+  endtask
+
+  // Stop every ev_clk after its slice has drained epoch n, and restart each about a
+  // nanosecond before or after the change to n + 2. With every slice stopped, the drain of
+  // n + 1 ends exactly DRAIN_TIMEOUT cycles after its change, which irq shows, and n + 2
+  // follows INTERVAL cycles after n + 1. A slice that sees n + 2 on its first edges must
+  // deliver each of its records once, within DRAIN_TIMEOUT.
+  task automatic restart_near_change_check();
+    int interval = 400;
+    int timeout = 128;
+    int windows = 15;
+    int epoch;
+    int first;
+    int rises;
+    int missed = 0;
+    real change;
+    real half;
+    real offset;
+    real restart_offset [QUADRANTS];
+    string what;
+    longint grid;
+    longint next_change;
+    longint last_edge;
+    logic [31:0] data;
+
+    note($sformatf("epoch: every ev_clk stopped across a drain and restarted near the next epoch change, %0d restarts", windows * 4));
+    wait_drain_idle();
+    write_reg(REG_INTERVAL, interval);
+    write_reg(REG_DRAIN_TIMEOUT, timeout);
+    write_reg(REG_IRQ_ENABLE, 32'h40);
+    read_reg(REG_EPOCH, data);
+    epoch = int'(data[8:0]);
+    first = segment_epoch.size();
+    write_reg(REG_CTRL, CTRL_RUN | CTRL_TRACE);
+    wait_epoch_change(epoch, 2.0 * real'(interval) * prof_period, epoch, change);
+    if (epoch < 0) return;
+
+    for (int window = 0; window <= windows; window++) begin
+      // Stop every slice once it has drained epoch n, then check n if the restarts were for it
+      if ($realtime < change + 150.0 * prof_period) #(change + 150.0 * prof_period - $realtime);
+      if (window == windows) begin
+        check_restart_snapshot(first, epoch, change, what, missed);
+        break;
+      end
+      ev_running = '0;
+      write_reg(REG_IRQ_STATUS, 32'h40);
+      rises = irq_rise_edge.size();
+      if (window > 0) check_restart_snapshot(first, epoch, change, what, missed);
+      while (irq_rise_edge.size() == rises && $realtime < change + real'(interval + 2 * timeout) * prof_period) @(negedge link_clk);
+      if (irq_rise_edge.size() == rises) begin
+        fail($sformatf("epoch: no snapshot completed after epoch %0d with every slice stopped", (epoch + 1) % 512));
+        ev_running = '1;
+        return;
+      end
+
+      // Date the change to n + 2 from the timed-out drain, and restart each clock on a rising
+      // edge of its own grid near its offset
+      next_change = irq_rise_edge[rises] - 1 - timeout + interval;
+      change = prof_edge_time + real'(next_change - prof_cycle) * prof_period;
+      for (int q = 0; q < QUADRANTS; q++) begin
+        offset = -2.0 + 4.0 * ((real'(4 * window + q) * 0.618034) - $floor(real'(4 * window + q) * 0.618034));
+        half = ev_period[q] / 2.0;
+        last_edge = ev_edge_count[q] - 1;
+        grid = longint'($floor((change + offset - ev_edge_time(q, last_edge)) / half + 0.5));
+        restart_offset[q] = ev_edge_time(q, last_edge) + real'(grid) * half - change;
+      end
+      fork
+        restart_at(0, change + restart_offset[0] - ev_period[0] / 4.0);
+        restart_at(1, change + restart_offset[1] - ev_period[1] / 4.0);
+        restart_at(2, change + restart_offset[2] - ev_period[2] / 4.0);
+        restart_at(3, change + restart_offset[3] - ev_period[3] / 4.0);
+      join
+      epoch = (epoch + 2) % 512;
+      what = $sformatf("epoch %0d after restarts at %0.2f, %0.2f, %0.2f and %0.2f ns from its change", epoch, restart_offset[0],
+                       restart_offset[1], restart_offset[2], restart_offset[3]);
+    end
+    write_reg(REG_CTRL, CTRL_TRACE);
+    wait_drain_idle();
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+    write_reg(REG_IRQ_STATUS, 32'h40);
+    note($sformatf("epoch: %0d of %0d snapshots after the restarts lacked a slice", missed, windows));
+  endtask
+
+  // Expect the snapshot of an epoch whole from every slice, once the reader has had time to
+  // send it after the drain timeout
+  task automatic check_restart_snapshot(input int first, input int epoch, input real change, input string what, inout int missed);
+    int index = -1;
+    int present;
+    if ($realtime < change + real'(4 * snapshot_records + 200) * prof_period) #(change + real'(4 * snapshot_records + 200) * prof_period - $realtime);
+    for (int i = first; i < segment_epoch.size(); i++) if (segment_epoch[i] == epoch) index = i;
+    if (index < 0) begin
+      missed++;
+      fail($sformatf("%s: no record of it on the trace link", what));
+    end else begin
+      present = check_snapshot(index, 1'b1, 1'b0, what, 4'b1101);
+      if (present != 4'hF) begin
+        missed++;
+        fail($sformatf("%s: slices 0x%0h sent", what, present));
+      end else begin
+        note(what);
+      end
+    end
+    expect_reg(REG_SNAP_STATUS + 16'(4 * ((epoch - 1) % slots)), STATUS_FIELDS, status_word(epoch, 4'b0000), $sformatf("SNAP_STATUS of %s", what));
+  endtask
+
+  task automatic restart_at(input int q, input real time_ns);
+    #(time_ns - $realtime);
+    ev_running[q] = 1'b1;
   endtask
 
   task automatic test_epoch();
@@ -3705,6 +4160,7 @@ module paros_tb;
     write_reg(REG_CTRL, CTRL_TRACE);
     timer_hold_check();
     late_drain_check();
+    restart_near_change_check();
   endtask
 
   // Run scanmode
@@ -3851,6 +4307,11 @@ module paros_tb;
       vector_end[q] = 0;
       traffic_issue[q] = 1'b0;
       counter_lines[q] = '0;
+      held_lines[q] = '0;
+      window_lines[q] = '0;
+      window_left[q] = 0;
+      stop_after_program[q] = 1'b0;
+      ev_edge_count[q] = 0;
       for (int c = 0; c < MAX_COUNTERS; c++) burst_left[q][c] = 0;
     end
     if (test_name == "scanmode") begin
