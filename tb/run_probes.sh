@@ -94,7 +94,11 @@ plant() {
   mkdir -p "$root"
   cp -r rtl "$root/"
   sed -i "$edit" "$root/$file"
-  if cmp -s "rtl/$file" "$root/$file"; then
+  if [[ ! -f "$file" ]]; then
+    echo "probes-selftest: FAIL, cannot run: $file is missing"
+    return 1
+  fi
+  if cmp -s "$file" "$root/$file"; then
     echo "probes-selftest: FAIL, the edit for $name changed nothing in $file"
     return 1
   fi
@@ -126,7 +130,7 @@ if [[ "${1:-}" == --selftest ]]; then
     ring 'sampler clock ran while the sampler was idle' &
   third=$!
   plant feed_stage rtl/slice/paros_slice_feed.sv \
-    's/assign stage = !staged | send;/assign stage = send;/' \
+    's/assign stage = !staged | load;/assign stage = (!staged | load) \& port_free;/' \
     epoch 'in the cycle after a take' &
   fourth=$!
   for job in $first $second $third $fourth; do
