@@ -42,15 +42,31 @@ foreach corner {slow fast} {
   read_spef -corner $corner ${prefix}_before.spef
 }
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
-# Free the clock gates' test port in the mode shift
-# As in the repair after the tree, the port is taken out of timing so that
-# the gated registers are timed in this session.
+# Read the constraints with the clock gates' test port free in the mode shift
+# OpenSTA passes no edge through a gate whose test enable is held at 1, so
+# its registers would be untimed and left out of the mean clock arrival
+# that the port budgets count from, as sign-off counts them. A run-time
+# copy of the constraints leaves the port free, and it is taken out of
+# timing instead.
+set sdc $::env(SDC_FILE)
 if {[info exists ::env(GATE_TEST_PORT)]} {
-  set port [get_ports $::env(GATE_TEST_PORT)]
-  unset_case_analysis $port
-  set_false_path -from $port
+  set port $::env(GATE_TEST_PORT)
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all -line "^set_case_analysis 1 \\\[get_ports $port\\\]\$" $text "" text]
+  if {$count != 1} {
+    utl::error FLW 21 "$sdc: expected one set_case_analysis on $port, found $count"
+  }
+  set sdc ${prefix}_gates_free.sdc
+  set handle [open $sdc w]
+  puts -nonewline $handle $text
+  close $handle
+}
+read_sdc $sdc
+if {[info exists ::env(GATE_TEST_PORT)]} {
+  set_false_path -from [get_ports $::env(GATE_TEST_PORT)]
 }
 report_stage ${prefix}_before
 
