@@ -8,7 +8,7 @@ SLICE_BENCH := $(SLICE_BENCH_DIR)/paros_slice_tb
 SLICE_BENCH_RTL := rtl/common/paros_pkg.sv \
                    $(filter-out rtl/common/paros_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                    $(sort $(wildcard rtl/slice/*.sv))
-SLICE_BENCH_RUNS := latency ports ctrl sampler restart
+SLICE_BENCH_RUNS := latency ports ctrl sampler restart enable
 
 # Epoch port delay of the self-test, which puts every capture past the 6-cycle bound
 SLICE_BENCH_BAD_DELAY_NS := 2.0

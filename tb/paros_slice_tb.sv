@@ -9,6 +9,7 @@ module paros_slice_tb;
   localparam int WORD_VALUE_LO = 3;
   localparam int WORD_OVERFLOW = 8'hF0;
   localparam int WORD_SAMPLER = 8'hF1;
+  localparam int WORD_ORPHANS = 8'hF3;
   localparam int WORD_INFO = 8'hF4;
   localparam int WORD_LAST_EPOCH = 8'hF5;
   localparam int WORD_SHADOW_LO = 5;
@@ -395,8 +396,11 @@ module paros_slice_tb;
   int request_edge [$];
   logic [15:0] request_word [$];
 
+  // Clear the word on every edge. An initializer on its declaration runs only once, so
+  // the last word of a program would be driven again on every later edge.
   always @(negedge ev_clk) begin
-    logic [15:0] word = '0;
+    logic [15:0] word;
+    word = '0;
     if (request_program.size() > 0) begin
       word = request_program.pop_front();
       if (word != 0) begin
@@ -858,6 +862,10 @@ module paros_slice_tb;
   // around it.
   localparam int PATTERN_EDGES = 1000;
 
+  function automatic bit pattern_repeats();
+    return prof_period * $floor(real'(PATTERN_EDGES) * ev_period / prof_period + 0.5) == real'(PATTERN_EDGES) * ev_period;
+  endfunction
+
   // Start a CTRL write at time start, a falling prof_clk edge, with line held high on edge
   // event_edge alone, or on every edge from event_edge to last_edge. Return the counter's value.
   task automatic timed_write(input real start, input int c, input logic [31:0] old_ctrl, input logic [31:0] new_ctrl,
@@ -914,7 +922,7 @@ module paros_slice_tb;
     logic [47:0] value;
     string got;
 
-    if (prof_period * $floor(real'(PATTERN_EDGES) * ev_period / prof_period + 0.5) != real'(PATTERN_EDGES) * ev_period) begin
+    if (!pattern_repeats()) begin
       fail($sformatf("ctrl: prof_clk at %0.3f ns does not repeat with ev_clk every %0d ev_clk periods", prof_period, PATTERN_EDGES));
       return;
     end
@@ -996,6 +1004,219 @@ module paros_slice_tb;
     boundary_edges();
   endtask
 
+  // Run enable
+
+  // A SAMPLER write crosses by the same handshake as a CTRL write, so one started at the
+  // same point of the clocks' pattern takes effect on the same edge w. A CTRL write finds
+  // w, and the SAMPLER writes of the later trials start at that point.
+  localparam int SETUP_ISSUE = -150;
+  localparam int LATE_RETURN = 40;
+
+  // Walk the requests of one tag in edge order as the sampler takes them, and give the
+  // edges of the sample that they make, if any, and the number of orphans
+  function automatic void predict_requests(input int count, input int at [3], input bit is_issue [3], input bit taken [3],
+                                           output int issue_edge, output int return_edge, output int orphans_due);
+    bit outstanding = 1'b0;
+    int issued = -1;
+    issue_edge = -1;
+    return_edge = -1;
+    orphans_due = 0;
+    for (int i = 0; i < count; i++) begin
+      if (!taken[i]) continue;
+      if (is_issue[i]) begin
+        outstanding = 1'b1;
+        issued = at[i];
+      end else if (outstanding) begin
+        outstanding = 1'b0;
+        issue_edge = issued;
+        return_edge = at[i];
+      end else begin
+        orphans_due++;
+      end
+    end
+  endfunction
+
+  function automatic bit outcome_matches(input int count, input int at [3], input bit is_issue [3], input bit taken [3], input int orphans_seen);
+    int issue_edge;
+    int return_edge;
+    int orphans_due;
+    predict_requests(count, at, is_issue, taken, issue_edge, return_edge, orphans_due);
+    if (orphans_seen != orphans_due) return 1'b0;
+    if (return_edge < 0) return samples.size() == 0;
+    return samples.size() == 1 && within_tick(samples[0], true_ticks(issue_edge, return_edge));
+  endfunction
+
+  // Start a SAMPLER write of new_enable at time start, a falling prof_clk edge, which takes
+  // effect on edge write_edge, and put one request of the tag on edge w + offset. An issue
+  // there is returned on w+40. A return there follows an issue on w-150 and is followed by
+  // a second return on w+40, which makes the sample if the first was ignored and an orphan
+  // if it was taken. A write of 0 is followed at once by a write of 1, so that the sampler
+  // is enabled again well before w+40. The outcome names how the probe was judged.
+  task automatic enable_trial(input int trial, input real start, input int write_edge, input bit new_enable, input bit probe_issue,
+                              input int offset, input int tag, output string outcome);
+    bit old_enable = !new_enable;
+    bit expect_taken = offset >= -2 ? new_enable : old_enable;
+    int count = 0;
+    int at [3];
+    bit is_issue [3];
+    bit taken [3];
+    int probe;
+    int first;
+    int orphans_before;
+    int orphans_seen;
+    bit as_taken;
+    bit as_ignored;
+    logic [31:0] data;
+    logic [15:0] program_words [$];
+    string seen = "";
+    string what = $sformatf("%s on edge %s of a SAMPLER write %0d to %0d", probe_issue ? string'("issue") : string'("return"), edge_name(offset),
+                            old_enable, new_enable);
+
+    outcome = "unrun";
+    if ($realtime > start - 400.0) begin
+      fail($sformatf("enable trial %0d: called at %0.3f ns, too late for the write at %0.3f ns", trial, $realtime, start));
+      return;
+    end
+
+    // Plan the requests in edge order
+    if (!probe_issue) begin
+      at[count] = write_edge + SETUP_ISSUE;
+      is_issue[count] = 1'b1;
+      taken[count] = 1'b1;
+      count++;
+    end
+    probe = count;
+    at[count] = write_edge + offset;
+    is_issue[count] = probe_issue;
+    count++;
+    at[count] = write_edge + LATE_RETURN;
+    is_issue[count] = 1'b0;
+    taken[count] = 1'b1;
+    count++;
+
+    // Set the old value, or enable for the setup issue
+    cfg_write_word(WORD_SAMPLER, probe_issue ? 32'(old_enable) : 32'h1);
+    cfg_read_word(WORD_ORPHANS, data);
+    orphans_before = int'(data);
+    samples.delete();
+    request_edge.delete();
+    request_word.delete();
+
+    // Load the program between a rising and a falling edge, so that word i is registered
+    // on edge first + i
+    @(posedge ev_clk);
+    #(ev_period / 4.0);
+    first = ev_edge_time.size();
+    for (int i = first; i <= write_edge + LATE_RETURN; i++) program_words.push_back(16'h0000);
+    for (int i = 0; i < count; i++) program_words[at[i] - first] |= is_issue[i] ? issue_word(tag) : return_word(tag);
+    foreach (program_words[i]) request_program.push_back(program_words[i]);
+
+    // Disable after the setup issue, ahead of a write of 1
+    if (!probe_issue && new_enable) begin
+      while (ev_edge_time.size() < write_edge + SETUP_ISSUE + 6) @(negedge ev_clk);
+      cfg_write_word(WORD_SAMPLER, 32'h0);
+      if (ev_edge_time.size() > write_edge - 40) fail($sformatf("enable trial %0d: the write of 0 ahead of the trial ended on edge %s", trial,
+                                                                edge_name(ev_edge_time.size() - write_edge)));
+    end
+
+    // Write the new value, and enable again after a 0
+    #(start - 0.3 - $realtime);
+    cfg_write_word(WORD_SAMPLER, 32'(new_enable));
+    if (!new_enable) begin
+      cfg_write_word(WORD_SAMPLER, 32'h1);
+      if (ev_edge_time.size() > write_edge + LATE_RETURN - 4) fail($sformatf("enable trial %0d: the write of 1 after the trial ended on edge %s",
+                                                                             trial, edge_name(ev_edge_time.size() - write_edge)));
+    end
+
+    // Collect the samples and orphans
+    while (request_program.size() > 0) @(negedge ev_clk);
+    #100;
+    cfg_read_word(WORD_ORPHANS, data);
+    orphans_seen = int'(data) - orphans_before;
+    foreach (samples[i]) seen = {seen, $sformatf(" %0d", samples[i])};
+
+    // Check that each request was registered on its edge
+    if (request_edge.size() != count) begin
+      fail($sformatf("enable trial %0d: %0d requests registered, %0d planned", trial, request_edge.size(), count));
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      if (request_edge[i] != at[i]) begin
+        fail($sformatf("enable trial %0d: request %0d registered on edge %s, planned for %s", trial, i, edge_name(request_edge[i] - write_edge),
+                       edge_name(at[i] - write_edge)));
+        return;
+      end
+    end
+
+    // Judge the probe from the samples and orphans
+    taken[probe] = 1'b1;
+    as_taken = outcome_matches(count, at, is_issue, taken, orphans_seen);
+    taken[probe] = 1'b0;
+    as_ignored = outcome_matches(count, at, is_issue, taken, orphans_seen);
+    outcome = as_taken ? string'("taken") : as_ignored ? string'("ignored") : string'("neither");
+    if (as_taken != expect_taken || as_ignored == expect_taken) begin
+      fail($sformatf("enable trial %0d: %s, tag %0d, was %s, expected %s (samples%s, %0d orphans)", trial, what, tag, outcome,
+                     expect_taken ? string'("taken") : string'("ignored"), samples.size() == 0 ? string'(" none") : seen, orphans_seen));
+    end
+  endtask
+
+  task automatic test_enable();
+    logic [31:0] data;
+    real anchor;
+    real start;
+    int near_edge;
+    int write_edge;
+    int again;
+    int c;
+    int pattern;
+    int trial = 0;
+    int offsets [5] = '{-4, -3, -2, -1, 0};
+    string outcome;
+    string got;
+
+    cfg_read_word(WORD_INFO, data);
+    counters = int'(data[7:0]);
+    if (!pattern_repeats()) begin
+      fail($sformatf("enable: prof_clk at %0.3f ns does not repeat with ev_clk every %0d ev_clk periods", prof_period, PATTERN_EDGES));
+      return;
+    end
+    note("enable: one issue or return on each edge from w-4 to w of a SAMPLER write, 20 trials at each of 4 phases");
+    cfg_write_word(WORD_SAMPLER, 32'h1);
+
+    @(negedge prof_clk);
+    anchor = $realtime + 400.0;
+    for (int phase = 0; phase < 4; phase++) begin
+
+      // Find w from a CTRL write
+      c = (5 * phase + 2) % counters;
+      start = anchor + real'(phase) * (real'(22 * PATTERN_EDGES) * ev_period + 7.0 * prof_period);
+      near_edge = ev_edge_time.size() + int'((start - $realtime) / ev_period);
+      find_write_edge(start, c, near_edge, write_edge);
+      pattern = 0;
+
+      // Write 1 and then 0, with an issue and then a return on each edge
+      for (int step = 0; step < 4; step++) begin
+        got = "";
+        foreach (offsets[k]) begin
+          pattern++;
+          enable_trial(trial, start + real'(pattern * PATTERN_EDGES) * ev_period, write_edge + pattern * PATTERN_EDGES, step < 2, step % 2 == 0,
+                       offsets[k], (7 * trial + 3) % TAGS, outcome);
+          got = {got, " ", outcome};
+          trial++;
+        end
+        note($sformatf("enable: phase %0d, SAMPLER %0d to %0d, %s on w-4 to w:%s", phase, step < 2 ? 0 : 1, step < 2 ? 1 : 0,
+                       step % 2 == 0 ? string'("issues") : string'("returns"), got));
+      end
+
+      // Repeat the CTRL write at the same point
+      pattern++;
+      find_write_edge(start + real'(pattern * PATTERN_EDGES) * ev_period, c, write_edge + pattern * PATTERN_EDGES, again);
+      if (again != write_edge + pattern * PATTERN_EDGES) begin
+        fail($sformatf("enable: the CTRL write moved from edge w to %0s at the same phase", edge_name(again - write_edge - pattern * PATTERN_EDGES)));
+      end
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
     void'($value$plusargs("seed=%d", seed));
@@ -1006,7 +1227,7 @@ module paros_slice_tb;
     note($sformatf("run %s, seed %0d, epoch port delayed %0.3f ns", test_name, seed, epoch_delay));
     fork
       begin
-        #50000;
+        #100000;
         fail("watchdog: the run did not finish");
         finish_run();
       end
@@ -1021,6 +1242,7 @@ module paros_slice_tb;
     else if (test_name == "ctrl") test_ctrl();
     else if (test_name == "sampler") test_sampler();
     else if (test_name == "restart") test_restart();
+    else if (test_name == "enable") test_enable();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
