@@ -37,7 +37,7 @@ Testbenches
        checks (``signoff run signoff/LEVEL.toml --only function``)
    * - Slice bench
      - ``tb/paros_slice_tb.sv``
-     - latency, ports
+     - latency, ports, ctrl, sampler, restart, enable
      - ``make bench-slice``, and ``make bench-slice-selftest``, which delays
        the epoch port by 2.0 ns and expects the bench to fail
    * - Probe bench
@@ -71,13 +71,14 @@ figures.
        each interval counted as taken or skipped exactly once
    * - resets
      - each reset alone in mid-traffic, with accesses during and right after
-       it
+       it, and samples from requests on the first edges after ``prof_rst_n``
    * - ahbreset
      - accesses in the first address phase after ``ahb_resetn``, and a write
        cut off by it while ``prof_clk`` is stopped
    * - ids
      - every counter of every slice counting its own number of events, read
-       back from the trace link and the banks
+       back from the trace link and the banks, and ``CTRL`` writes while the
+       old and the new line are high
    * - fifo
      - back-to-back returns, trains of returns and stale tags, ``DROPS``
        against the model
@@ -88,11 +89,14 @@ figures.
        and after the completing edge
    * - corners
      - reset values, read-only registers, bus corners, the sampler, slice
-       windows, bank readout, absent slices, slice timing, and an issue and
-       return across tick 2^19
+       windows, bank readout, absent slices, slice timing, an issue and
+       return across tick 2^19, and samples from requests on the first two
+       edges after ev_clk stops of 21 ns to 2.49 us
    * - epoch
      - the interval timer held and restarted by ``CTRL.run``, ``ev_rst1_n``
-       pulses across drains, and a late drain after a timed-out epoch
+       pulses across drains, a late drain after a timed-out epoch, and
+       ev_clk restarts within 2 ns of an epoch change, with each slice
+       present in the new snapshot
    * - scanmode
      - ``test_mode`` at 1 with ``scan_en`` at 0 and every tree on
        ``scan_clk``: register access, counting and a snapshot drain
@@ -102,6 +106,19 @@ period and checks that every shadow flop latches within 6 cycles (edge 5 at
 each of the 48 phases). Its ports run times the overflow flag through
 ``irq`` and checks accesses and epoch changes while the slice's ``ev_clk``
 domain is in reset.
+
+The ctrl run writes ``CTRL`` while events are in the counter's pipeline. It
+times single events around the write's edge and checks that the events on
+the three edges before that edge are discarded. The sampler run checks the
+samples of requests right after ``prof_rst_n`` at 8 phases, and on the
+first two edges after ev_clk stops of 20 ns to 2.5 us. The restart run
+changes the epoch during an ev_clk stop and again 0 to 31 periods after the
+restart, and checks that the newer epoch's records come once each, in
+counter order. The enable run times a ``SAMPLER`` write's edge w as the
+ctrl run does, puts one issue or return on each edge from w-4 to w for
+writes of 1 and of 0 at 4 phases, and checks that the sampler judges the
+requests registered on w-2 and later by the new enable and those on w-3 and
+earlier by the old one.
 
 The probe bench checks three rules inside the top, in the ring, corners
 and epoch runs. After an idle gap, the merge takes the slice that it took
