@@ -55,15 +55,15 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {$cell_area / $core_utilization}]
+set core_area [expr {$outline_cell_area / $core_utilization}]
 set core_width [expr {sqrt($core_area / $core_aspect)}]
 set core_height [expr {$core_width * $core_aspect}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cell area %.1f um2, core %.3f x %.3f um (%.1f%% utilized), die %.3f x %.3f um" \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

@@ -4,6 +4,11 @@
 # The filter matrix is wire-bound on M1 to M5, so the core is sized for
 # 52% utilization. The margin keeps cells clear of the pins.
 set core_utilization 0.52
+
+# Size the outline for the cell area at RTL freeze
+# The outline was fixed then and the top is built around it, so later RTL
+# fills the same core a little more or less.
+set outline_cell_area 3473.0
 set core_margin 1.08
 set tap_distance 25
 
