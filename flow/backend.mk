@@ -42,7 +42,7 @@ slice-clock-table-test: paros_slice_south-final
 # buffers on the event inputs for the shift mode break their setup in the
 # functional one.
 define backend_level
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-views $(1)-clock-table
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-trim $(1)-final $(1)-views $(1)-clock-table
 
 $(1)-cts: $(1)-place
 	$(STAGE) build/$(1)/5_1_tree.odb build/$(1)/5_1_tree.key \
@@ -95,9 +95,23 @@ $(1)-eco: $(1)-route
 	        $(OPENROAD_RUN) -log build/$(1)/6_3_eco_shift_\$$$$step.log flow/eco.tcl || exit 1; \
 	    done"
 
-$(1)-final: $(1)-eco
+# Trim the last hold misses of the mode func by threshold swaps, which keep
+# every footprint and wire
+$(1)-trim: $(1)-eco
+	$(STAGE) build/$(1)/6_4_trim.odb build/$(1)/6_4_trim.key \
+	  "build/$(1)/6_3_eco.odb flow/eco.tcl flow/eco_trim.tcl $(BACKEND_SCRIPTS) $(SLICE_SETTINGS) $(BACKEND_SETTINGS) $(SLICE_SDC)" -- \
+	  bash -c "env OUTPUT_DIR=build/$(1) LEVEL_TCL=flow/slice/$(1).tcl BACKEND_TCL=$(BACKEND_SETTINGS) \
+	      SDC_FILE=constraints/slice_func.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	      ECO_INPUT=6_3_eco ECO_OUTPUT=6_4_trim ECO_REPAIRS=none ECO_STEP=extract \
+	      $(OPENROAD_RUN) -log build/$(1)/6_4_trim_extract.log flow/eco.tcl \
+	    && env OUTPUT_DIR=build/$(1) LEVEL_TCL=flow/slice/$(1).tcl BACKEND_TCL=$(BACKEND_SETTINGS) \
+	      SDC_FILE=constraints/slice_func.sdc TRIM_INPUT=6_3_eco TRIM_OUTPUT=6_4_trim \
+	      TRIM_SPEF=build/$(1)/6_4_trim_before.spef \
+	      $(OPENROAD_RUN) -log build/$(1)/6_4_trim.log flow/eco_trim.tcl"
+
+$(1)-final: $(1)-trim
 	$(STAGE) build/$(1)/6_final.gds build/$(1)/6_final.key \
-	  "build/$(1)/6_3_eco.odb flow/finish.tcl flow/route_image.tcl $(BACKEND_SCRIPTS) $(SLICE_SETTINGS) $(BACKEND_SETTINGS) $(SLICE_SDC)" -- \
+	  "build/$(1)/6_4_trim.odb flow/finish.tcl flow/route_image.tcl $(BACKEND_SCRIPTS) $(SLICE_SETTINGS) $(BACKEND_SETTINGS) $(SLICE_SDC)" -- \
 	  bash -c "env OUTPUT_DIR=build/$(1) LEVEL_TCL=flow/slice/$(1).tcl BACKEND_TCL=$(BACKEND_SETTINGS) \
 	      SDC_FILE=constraints/slice_func.sdc RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	      $(OPENROAD_RUN) -log build/$(1)/6_final.log flow/finish.tcl \

@@ -7,7 +7,7 @@ source $::env(BACKEND_TCL)
 set_thread_count 4
 
 set out_dir $::env(OUTPUT_DIR)
-read_db $out_dir/6_3_eco.odb
+read_db $out_dir/6_4_trim.odb
 
 # Fill every empty site
 # Rows take the threshold flavour of their neighbours, so the fillers of
