@@ -55,26 +55,23 @@ proc worst_setup {} {
   return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
 
-# Swap along each short path until its endpoint meets the target
+# Take each short path's endpoint and cells before any swap
+# A swap updates the timing graph, and a path found before it must not be
+# read after it.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set swaps 0
-set kept_short {}
+set targets {}
 set paths [find_timing_paths -path_delay min -slack_max $hold_target \
   -group_path_count 1000 -endpoint_path_count 1]
-puts "trim: [llength $paths] endpoints below $hold_target ps of hold"
 foreach path $paths {
   set endpoint [get_full_name [get_property $path endpoint]]
-  set endpoint_pin [get_pins $endpoint]
   set cells {}
   foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set inst [$pin instance]
+    set inst [[get_property $point pin] instance]
     if {$inst eq "NULL" || $inst eq ""} {
       continue
     }
-    set name [get_full_name $inst]
-    set odb_inst [$block findInst $name]
+    set odb_inst [$block findInst [get_full_name $inst]]
     if {$odb_inst eq "NULL" || [[$odb_inst getMaster] isSequential]} {
       continue
     }
@@ -82,6 +79,16 @@ foreach path $paths {
       lappend cells $odb_inst
     }
   }
+  lappend targets [list $endpoint $cells]
+}
+puts "trim: [llength $targets] endpoints below $hold_target ps of hold"
+
+# Swap along each short path until its endpoint meets the target
+set swaps 0
+set kept_short {}
+foreach target $targets {
+  lassign $target endpoint cells
+  set endpoint_pin [get_pins $endpoint]
   set changed 1
   while {[get_property $endpoint_pin slack_min] < $hold_target && $changed} {
     set changed 0
