@@ -2559,6 +2559,47 @@ module paros_tb;
 
   // Run fifo
 
+  // Return free tags on every edge with SAMPLER.enable at 0, and hold ORPHANS to its value.
+  // The returns go on while the bench reads INFO, because a disabled sampler's clock runs
+  // only while a slice access is in flight.
+  task automatic returns_while_disabled();
+    logic [31:0] orphans [QUADRANTS];
+    bit reading = 1'b1;
+    int tag = 0;
+
+    note("fifo: returns on free tags during slice reads with SAMPLER.enable at 0");
+    for (int q = 0; q < QUADRANTS; q++) begin
+      write_reg(slice_reg(q, WORD_SAMPLER), 32'h0);
+      read_reg(slice_reg(q, WORD_ORPHANS), orphans[q]);
+    end
+
+    // Read INFO twice per slice while the returns run
+    fork
+      begin
+        for (int q = 0; q < QUADRANTS; q++) begin
+          for (int k = 0; k < 2; k++) expect_reg(slice_reg(q, WORD_INFO), '1, counters, $sformatf("slice %0d INFO with the sampler off", q));
+        end
+        reading = 1'b0;
+      end
+      while (reading) begin
+        for (int q = 0; q < QUADRANTS; q++) begin
+          while (sampler_program[q].size() < 4) begin
+            sampler_program[q].push_back({8'h00, 1'b1, 2'b00, 5'(tag)});
+            tag = (tag + 1) % 32;
+          end
+        end
+        #(prof_period);
+      end
+    join
+    wait_bursts();
+    #20;
+
+    // Expect no return taken
+    for (int q = 0; q < QUADRANTS; q++) begin
+      expect_reg(slice_reg(q, WORD_ORPHANS), '1, orphans[q], $sformatf("slice %0d ORPHANS after returns with SAMPLER.enable at 0", q));
+    end
+  endtask
+
   task automatic test_fifo();
     int returns;
     int expected_drops;
@@ -2632,6 +2673,7 @@ module paros_tb;
         fail($sformatf("histogram %0d holds %0d samples (%0d in bins 12 to 17), expected %0d", q, total, in_window, returns - int'(drops)));
       end
     end
+    returns_while_disabled();
   endtask
 
   // Run irq
