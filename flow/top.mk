@@ -158,7 +158,7 @@ top-latency:
 
 top-cts: top-scan top-latency
 	$(TOP_STAGE) $(TOP_DIR)/5_2_tree.odb $(TOP_DIR)/.5_2_tree.key \
-	  "$(TOP_DIR)/5_1_scan.odb $(TOP_SCRATCH)/slices/latency.txt $(TOP_BACKEND) flow/top/cts.tcl constraints/pmu_func.sdc" -- \
+	  "$(TOP_DIR)/5_1_scan.odb $(TOP_SCRATCH)/slices/latency.txt $(TOP_BACKEND) flow/top/cts.tcl flow/top/clock_procs.tcl constraints/pmu_func.sdc" -- \
 	  bash -c "$(TOP_ENV) TOP_SLICE_LATENCY=\"\$$(cat $(TOP_SCRATCH)/slices/latency.txt)\" \
 	    $(TOP_OPENROAD) -log $(TOP_DIR)/logs/5_2_tree.log flow/top/cts.tcl"
 	@cat $(TOP_DIR)/reports/cts_branches.txt

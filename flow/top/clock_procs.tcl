@@ -88,7 +88,15 @@ proc tree_leaves {net} {
     }
     lappend leaves {*}[tree_leaves $out]
   }
-  return [lsort -unique $leaves]
+
+  # Order the leaves by name
+  # Sorting the handles themselves ordered them by memory address, so the
+  # leaves were split in another order in another process.
+  set unique {}
+  foreach leaf $leaves {
+    dict set unique [$leaf getName] $leaf
+  }
+  return [lmap name [lsort [dict keys $unique]] {dict get $unique $name}]
 }
 
 proc pin_arrival {iterm} {
