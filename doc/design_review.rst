@@ -7,9 +7,11 @@ failing case. Rows R1 to R12 come from that review, rows S1 to S4 from a
 later reading of the plan, rows S5 to S8 from the model, the RTL and the
 first placement, rows S9 and S10 from the first routed pass, rows S11
 to S13 from the second, row S14 from the release run's flat timing, row
-S15 from the rebuild of release 1.1, and rows S16 to S19 from the plan of
-release 2.0. The specification, the flow or the release checks carry each
-fix. A run named
+S15 from the rebuild of release 1.1, rows S16 to S19 from the plan of
+release 2.0, rows S20 to S23 from cases driven at a slice's ports against
+release 2.0's first RTL, and rows S24 and S25 from the first layouts of the
+mended slices. The specification, the flow or the release checks carry
+each fix. A run named
 test=NAME is the top-level testbench run with ``+test=NAME``.
 
 .. list-table::
@@ -336,10 +338,62 @@ test=NAME is the top-level testbench run with ``+test=NAME``.
        and the sign-off summary
    * - S19
      - An aim of 2 ps of hold everywhere included the slices' own paths,
-       which release 2.0 does not rebuild. The south slice meets hold on its
-       event inputs by 0.17 ps, so the aim could not be met.
+       which release 2.0's plan did not rebuild. The south slice met hold on
+       its event inputs by 0.17 ps, so the aim could not be met.
      - low
      - The aim covers the top's own sign-off and the paths of flat timing
-       that start or end in the top. The slices keep release 1.1's
-       margins.
+       that start or end in the top. The slices' own margins come from
+       their flow (S24).
      - the top's sign-off (hold) and make flat-timing
+   * - S20
+     - A ``CTRL`` write to a counting counter, from select 0x12 to 0x56
+       with only line 0x52 high, counted one event: the event in flight was
+       picked by the old ``select[3:0]`` and judged by the new
+       ``select[7:4]``, ``match`` and ``mask``, and landed after the clear.
+     - medium
+     - The write discards the three events in the counter's pipeline, and
+       the interface (Counting) states which fields judge which event.
+     - slice bench run ctrl, test=ids
+   * - S21
+     - Samples of requests issued 2 to 5 ev_clk edges after ``prof_rst_n``
+       rose read up to 4 ticks short, because they were stamped with the
+       tick counter's held reset value.
+     - medium
+     - After a reset the sampler takes no request until its synchronized
+       tick has changed, from at most 9 ns after the release.
+     - slice bench run sampler, test=resets
+   * - S22
+     - Requests registered on the first two edges after a stopped ev_clk
+       restarted were stamped with a tick from before the stop, and their
+       samples were off by the whole stop time.
+     - high
+     - Requests pass two ev_clk stages before they are stamped, with the
+       tick sampled on their own edge.
+     - slice bench runs sampler and enable, test=corners
+   * - S23
+     - After an ev_clk restart the epoch synchronizer still held the epoch
+       from before the stop, so an epoch change soon after the restart made
+       two captures 1 to 4 cycles apart: a lost toggle and no drain, or a
+       drain whose first record already carried the new epoch, so counter 0
+       came twice.
+     - high
+     - A two-bit Gray count replaces the toggle, and the feed holds a
+       drain's first record for three cycles, the time a capture that raced
+       its read of ``LAST_EPOCH`` takes to reach it.
+     - slice bench run restart, test=epoch
+   * - S24
+     - The slices' hold in the mode shift was repaired only after the tree,
+       on estimated wires. Routed, the south outline missed shift hold at
+       FF by 8.1 ps on 52 outputs.
+     - medium
+     - The routed ECO repairs the mode shift too, with the shift
+       constraints read so that the gated registers count in the budgets'
+       reference, and a last stage trims func hold by threshold swaps.
+     - each slice's sign-off (slack)
+   * - S25
+     - The floorplan sized each slice from its synthesized area, so the
+       mended RTL grew both outlines to 7,069 um2, over the 7,060 um2 goal,
+       and moved the top's macros against its core straps.
+     - medium
+     - The core is sized from the cell area at RTL freeze.
+     - each slice's sign-off (goals), the top's grid check in CI

@@ -9,25 +9,32 @@ budgets are given in the Paros-PMU specification, the ports, registers and
 resets in the Paros-PMU interface, and the insertion delay of every clock
 region in the Paros-PMU clock table.
 
-Release 2.0 delivers a top rebuilt from its RTL on release 1.1's
-floorplan, pins, macro places and clock plan, and the slices of release 1.1
-unchanged. What changed for chip integration is listed in Changes in
-release 2.0, below. Release 2.0 is not signed off until its release run has
-been made (see the README's Status).
+Release 2.0 delivers both slice outlines laid out again with four slice
+mends, and a top rebuilt from its RTL on release 1.1's floorplan, pins,
+macro places and clock plan. What changed for chip integration is listed in
+Changes in release 2.0, below.
 
 Unless a figure names another run, it comes from the routed databases of
 release 1.1 (``make signoff`` at commit 8b43369). Where release 2.0 moved
-a figure, Changes in release 2.0 gives the new one, from the reference
-build of release 2.0 (``make signoff`` at commit 40adec4, see the release
-run record, Release 2.0).
+a figure, Changes in release 2.0 gives the new one, from the release build
+of release 2.0 (see the release run record, Release 2.0).
 
 Changes in release 2.0
 ----------------------
 
-Nothing changes at the ports: the same ports, pins, pin layers, outline,
+Nothing changes at the ports: the same ports, pins, pin layers, outlines,
 notch and feed pads as in release 1.1, and the same timing constraints and
-port budgets. The slices' views are release 1.1's.
+port budgets. The slices' views are new, since both outlines were laid out
+again.
 
+- Four slice defects are mended (Paros-PMU interface, Counting, Snapshots
+  and Latency sampler). A ``CTRL`` write discards the three events in the
+  counter's pipeline. The sampler takes no request after ``prof_rst_n``
+  until its tick counts, stamps each request with the tick of its own edge
+  also after an ev_clk restart, and applies a ``SAMPLER`` write to the
+  requests registered from two edges before it. Epoch changes close after
+  an ev_clk restart give the newest epoch's records once, and a drain's
+  first record leaves one prof_clk cycle later than in release 1.1.
 - The revision in ``ID`` bits 15:8 reads 0x03. ``IRQ_STATUS`` and
   ``IRQ_ENABLE`` bit 6 (snapshot completed) is built in, as release 1.2's
   ECO specified it (Paros-PMU interface, Control and status registers).
@@ -45,29 +52,29 @@ port budgets. The slices' views are release 1.1's.
 
    * - Figure
      - Release 1.1
-     - Release 2.0 reference build
+     - Release 2.0
    * - ``prof_clk`` insertion from the top pin, skew
      - 447.1 ps, 94.6 ps
-     - 476.1 ps, 94.2 ps in the top's clock table and 102.6 ps over every
-       sink of the hierarchy (over the 100 ps limit)
+     - 469.7 ps, 101.5 ps in the top's clock table and 105.6 ps over every
+       sink of the hierarchy (both over the 100 ps limit)
+   * - slices' routed setup and hold in sign-off
+     - south +0.18 / +0.17 ps, west +4.53 / +0.78 ps
+     - south +3.7 / +1.5 ps, west +1.9 / +2.4 ps
    * - top's routed setup and hold in sign-off
      - +33.7 ps, +0.7 ps
-     - +6.6 ps, +2.5 ps (func SS setup, shift FF hold)
-   * - flat timing, hold on paths that start or end in the top
-     - +0.9 ps (func FF), +0.7 ps (shift FF)
-     - +6.4 ps (func FF), +2.5 ps (shift FF)
+     - +14.5 ps, +3.8 ps
+   * - flat timing, hold on every path (func FF, shift FF)
+     - +0.9 ps, +0.7 ps
+     - +7.8 ps, +3.8 ps
    * - top's static drop
      - 1.83% (VDD), 2.06% (VSS)
-     - 1.29% (VDD) and 1.97% (VSS)
-   * - top's placed cells
-     - 23,397
-     - 23,386
-   * - gate enable slack at the top, at least
-     - 541.1 ps
-     - 448.2 ps
+     - 1.31% (VDD), 1.97% (VSS)
+   * - gate enable slack, at least
+     - 541.1 ps (top)
+     - 461.0 ps (slices), 471.6 ps (top)
    * - SLVT share of the design
      - 10.6%
-     - 10.1%
+     - 9.8%
 
 Hand-off views
 --------------
@@ -598,8 +605,8 @@ Scan
      - ``scan_clk`` at up to 200 MHz on every internal clock
 
 The block has 20 chains between ``scan_in[19:0]`` and ``scan_out[19:0]``.
-Every flop except the 424 flops and latches of the synchronizers is on a
-chain, 18,739 in all (18,737 in release 1.1). ASAP7 scan flops have only
+Every flop except the flops and latches of the synchronizers is on a
+chain, 18,855 in all (18,737 in release 1.1). ASAP7 scan flops have only
 an inverted output, so a chain may invert the data that it shifts. The lengths are those of the
 delivered netlists, and ``make scan-shift`` shifted every chain on them.
 
@@ -614,22 +621,22 @@ delivered netlists, and ``make scan-shift`` shifted every chain on them.
    * - 4q, 4q+1
      - slice q
      - ``ev_clk{q}``
-     - 1,276 each
+     - 1,285 each
      - as shifted in
    * - 4q+2
      - slice q
      - ``ev_clk{q}``
-     - 1,275
+     - 1,283
      - inverted
    * - 4q+3
      - slice q
      - ``prof_clk``
-     - 285
+     - 288
      - inverted
    * - 16
      - top
      - ``prof_clk``
-     - 734 (732 in release 1.1)
+     - 732
      - as shifted in
    * - 17
      - top
@@ -639,7 +646,7 @@ delivered netlists, and ``make scan-shift`` shifted every chain on them.
    * - 18
      - top
      - ``prof_clk``
-     - 730
+     - 732
      - as shifted in
    * - 19
      - top
@@ -660,10 +667,10 @@ To test the block:
 5. To leave, set ``scan_en`` to 0 and then ``test_mode`` to 0, with
    ``scan_clk`` low.
 
-A pattern takes 1,276 shift cycles, set by the slices' ``ev_clk`` chains,
-which is 6.38 us at 200 MHz, and the tester pads every shorter chain to that
+A pattern takes 1,285 shift cycles, set by the slices' ``ev_clk`` chains,
+which is 6.43 us at 200 MHz, and the tester pads every shorter chain to that
 length. The chains are unbalanced because no chain crosses from one clock
-tree to another: each slice holds 3,827 scan flops on its ``ev_clk`` tree
+tree to another: each slice holds 3,853 scan flops on its ``ev_clk`` tree
 for three chains, while the top's ``hclk`` domain has only 95 flops. Mixing
 the trees on one chain would put a path between two asynchronously built
 trees in the mode shift and need a lockup latch at every change.
@@ -712,7 +719,8 @@ Limitations
 -----------
 
 These hold for release 2.0, with the figures that moved given here and in
-Changes in release 2.0.
+Changes in release 2.0. The cell counts below are from the rebuild of
+release 1.1.
 
 The quadrant inputs count their budget from the ``ev_clk{q}`` edge at the
 top's pin, and the block pays for it in delay cells (see Quadrant inputs).
@@ -731,22 +739,18 @@ the quadrant's launching registers against the slices' registers instead,
 every quadrant input misses setup at SS, by up to 143.8 ps (``make
 flat-timing-quadrant-mean``, see Quadrant inputs).
 
-Some margins are thin. In release 2.0 the top's own hold in the mode shift
-at FF is +2.1 ps, flat timing's hold on paths into or out of the top +2.5
-ps (shift FF), and the top's setup at SS +6.4 ps (``trace_ready`` into the
-trace reader's skid registers). The south slice meets setup on its
-event inputs by +0.18 ps and hold by +0.17 ps. Those inputs have almost no
-window, and any change to a slice's layout can break it (see the release
-run record, Shift-mode synchronizer crossings).
+Some margins are thin. The slices' event-edge inputs have a window of
+about 30 ps between setup and hold, less than a hold buffer adds, so their
+last hold misses are trimmed by threshold swaps, and sign-off reads the
+slices at +1.9 ps of setup (west) and +1.5 ps of hold (south). Any change to
+a slice's layout can break them (see the release run record, The slices
+laid out again).
 
-The ``prof_clk`` skew of release 2.0's reference build is 94.2 ps in the
-top's clock table, and 102.6 ps over every register and SRAM of the
-hierarchy, which is over the 100 ps limit (94.6 ps in both in release
-1.1). Slice 0's earliest register is at 373.5 ps. Balancing the SRAM branches on global-route and
-extracted wires took the histogram banks from 445.2 to 436.7 ps, and the
-latest sinks are now bank group A's address registers at 476.1 ps, which
-stand 40 um west of their banks along the band's top edge, 22 um from
-their leaf buffer.
+The ``prof_clk`` skew of release 2.0 is 101.5 ps in the top's clock table,
+and 105.6 ps over every register and SRAM of the hierarchy, which is over
+the 100 ps limit (94.6 ps in both in release 1.1). The histogram's branch
+spreads 57.3 ps and holds the latest sinks (469.7 ps), and slice 2's feed is
+the earliest (364.1 ps when the slices' registers are timed flat).
 
 The slices' Liberty views that the top's own flow reads are scalar and
 built with an ideal input edge. They read the quadrant capture 13.7 ps
@@ -772,7 +776,6 @@ What the hand-off leaves out
 - Timing of the capture cycle between domains.
 
 The views of release 1.1 are signed off (SIGNOFF PASS in its release run).
-Release 2.0's top passed every sign-off check but record in its reference
-build, and is signed off once its release run passes. In both, flat timing across the hierarchy passes in both modes at SS and FF,
-with the quadrant budget counted from the pin and the synchronizer
+Release 2.0 gave SIGNOFF PASS at every level in its release build, and its views are those of that build; it misses the prof_clk skew limit (see Limitations). In both, flat timing across the hierarchy passes in both modes at SS and
+FF, with the quadrant budget counted from the pin and the synchronizer
 exception of the mode shift described above.

@@ -415,3 +415,47 @@ with ideal clocks until the clock tree is built; hold is at FF once it is.
      - drc and lvs pass
      - 
      - release.rst
+   * - first build of the mended slices
+     - d08c5d3
+     - both slices
+     - views; sign-off slack fails: south shift hold -8.1 ps at FF on 52 outputs, west func setup -0.8 ps on events[137]
+     - -0.6 (west flow)
+     - -1.1
+     - -1.3 before the ECO (west, func FF)
+     - 0
+     - 0
+     - 7,069.1 and 7,068.9 (over 7,060)
+     - release.rst
+   * - mended slices with the shift ECO round and release 1.1's outlines
+     - b62e650
+     - both slices
+     - views; sign-off slack fails at the south outline, hold -1.7 ps at FF on 12 event-edge inputs; the west passes at +0.06 ps
+     - +3.7 south, +1.9 west (sign-off)
+     - 0
+     - -1.7 south, +0.06 west (sign-off)
+     - 0
+     - 0
+     - 7,059.4 and 7,056.1
+     - release.rst
+   * - two builds with the hold trim, before the tree's leaf order was fixed
+     - 09f1814
+     - all three
+     - slices equal in both folders and pass sign-off slack (south +3.7 / +1.5, west +1.9 / +2.4 ps); the tops differ from the tree stage on, whose leaf splits came in another order
+     - +59.9 (top flow, func SS)
+     - 0
+     - 
+     - 0
+     - 
+     - 
+     - release.rst
+   * - release build (R5) and second build (R6) of release 2.0
+     - 7dca4c8
+     - all three
+     - R5: SIGNOFF PASS at the three levels; every own check passes but the top's clock table (prof_clk skew 101.5 ps); release-rebuilt equal to R6 in all 9 files; clock-table-doc 105.6 ps
+     - flat +13.9 (func SS); top flow +64.6
+     - 0
+     - flat +7.8 func FF, +3.8 shift FF
+     - 0
+     - drc and lvs pass
+     - 7,059.4, 7,056.1, 83,275
+     - release.rst
