@@ -559,7 +559,9 @@ that uses it should check for a revision of 0x02 or higher.
    * - 0x03
      - 2.0
      - Bit 6 is built in the base layers. No register differs from revision
-       0x02.
+       0x02. A ``CTRL`` write discards the events in its counter's pipeline
+       (Counting), and the sampler follows the rules on ``SAMPLER`` writes,
+       resets and stopped clocks given in Latency sampler.
 
 Bits 4 to 6 of ``IRQ_STATUS`` are sticky. Each is set on its event and
 cleared by a write with a 1 in its position; a write with a 0 leaves it
