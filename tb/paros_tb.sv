@@ -2431,17 +2431,20 @@ module paros_tb;
   localparam int LINE_OLD = 8'h12;
   localparam int LINE_NEW = 8'h56;
   localparam int LINE_MIXED = 8'h52;
+  localparam int WINDOW_EDGES = 1 << 20;
 
   // Clear a counter from line 0x12 to line 0x56 while only line 0x52 is high, which has the
   // group of 0x56 and the position of 0x12, and then hold the old and the new line high on
-  // every edge across a write of the new select. A write that takes effect on edge w counts
-  // the events up to edge w - 4 by the old fields and those from edge w on by the new ones,
-  // and loses the three in between.
+  // every edge across a write of the new select to every counter. A write that takes effect
+  // on edge w counts the events up to edge w - 4 by the old fields and those from edge w on
+  // by the new ones, and loses the three in between.
   task automatic ctrl_in_flight();
     int q;
     int c;
-    int edges = 150;
+    int edges [QUADRANTS];
+    int index;
     logic [47:0] value;
+    logic [63:0] record;
 
     note("ids: CTRL cleared from line 0x12 to line 0x56 while only line 0x52 is high, 24 trials");
     for (int trial = 0; trial < 24; trial++) begin
@@ -2461,26 +2464,53 @@ module paros_tb;
       held_lines[q] = '0;
     end
 
-    note($sformatf("ids: CTRL written from line 0x12 to line 0x56 while both are high on %0d edges, 8 trials", edges));
-    for (int trial = 0; trial < 8; trial++) begin
-      q = trial % 4;
-      c = (3 * trial + 1) % counters;
-      write_reg(slice_reg(q, 8 * c + WORD_CTRL), counter_ctrl(1'b1, 1'b1, LINE_OLD, 8'h00, 8'h00));
-      wait_ev_cycles(q, 8);
-      window_lines[q] = '0;
-      window_lines[q][LINE_OLD] = 1'b1;
-      window_lines[q][LINE_NEW] = 1'b1;
-      window_lines[q][LINE_MIXED] = trial >= 4;
-      window_left[q] = edges;
-      wait_ev_cycles(q, 12 + $urandom_range(12, 0));
-      write_reg(slice_reg(q, 8 * c + WORD_CTRL), counter_ctrl(1'b1, 1'b0, LINE_NEW, 8'h00, 8'h00));
-      if (window_left[q] < 8) fail($sformatf("ids: the CTRL write ended %0d edges before the lines fell", window_left[q]));
-      wait_bursts();
-      wait_ev_cycles(q, 8);
-      read_counter(q, c, 1'b0, value);
-      if (value != 48'(edges - 3)) begin
-        fail($sformatf("slice %0d counter %0d counted %0d events of %0d edges across a write from line 0x%02h to line 0x%02h, expected %0d", q, c,
-                       value, edges, LINE_OLD, LINE_NEW, edges - 3));
+    // Write every counter of every slice inside one window per pass, the slices taking turns
+    for (int pass = 0; pass < 2; pass++) begin
+      note($sformatf("ids: CTRL of every counter written from line 0x12 to line 0x56 while both are high, line 0x52 %s",
+                     pass == 1 ? "high" : "low"));
+      for (int q = 0; q < QUADRANTS; q++) begin
+        for (int c = 0; c < counters; c++) write_reg(slice_reg(q, 8 * c + WORD_CTRL), counter_ctrl(1'b1, 1'b1, LINE_OLD, 8'h00, 8'h00));
+      end
+      for (int q = 0; q < QUADRANTS; q++) wait_ev_cycles(q, 8);
+
+      // Open the windows, write the new selects and close the windows 16 edges later
+      for (int q = 0; q < QUADRANTS; q++) begin
+        window_lines[q] = '0;
+        window_lines[q][LINE_OLD] = 1'b1;
+        window_lines[q][LINE_NEW] = 1'b1;
+        window_lines[q][LINE_MIXED] = pass == 1;
+        window_left[q] = WINDOW_EDGES;
+      end
+      wait_ev_cycles(0, 12 + $urandom_range(12, 0));
+      for (int c = 0; c < counters; c++) begin
+        for (int q = 0; q < QUADRANTS; q++) write_reg(slice_reg(q, 8 * c + WORD_CTRL), counter_ctrl(1'b1, 1'b0, LINE_NEW, 8'h00, 8'h00));
+      end
+      for (int q = 0; q < QUADRANTS; q++) wait_ev_cycles(q, 16);
+      for (int q = 0; q < QUADRANTS; q++) begin
+        if (window_left[q] == 0) fail($sformatf("ids: the window of slice %0d closed before its CTRL writes ended", q));
+        edges[q] = WINDOW_EDGES - window_left[q];
+        window_left[q] = 0;
+      end
+
+      // Take the counts from one snapshot on the trace link
+      for (int q = 0; q < QUADRANTS; q++) wait_ev_cycles(q, 8);
+      index = segment_epoch.size();
+      write_reg(REG_CTRL, CTRL_RUN | CTRL_TRACE);
+      wait_next_snapshot(index, 1000.0, index);
+      write_reg(REG_CTRL, CTRL_TRACE);
+      wait_drain_idle();
+      if (index < 0) return;
+
+      // Expect every edge of the window counted but the three before the write
+      for (int i = 0; i < snapshot_records; i++) begin
+        record = trace_record[segment_first[index] + i];
+        q = record_slice(record);
+        c = record_counter(record);
+        value = record_value(record);
+        if (value != 48'(edges[q] - 3)) begin
+          fail($sformatf("slice %0d counter %0d counted %0d events of %0d edges across a write from line 0x%02h to line 0x%02h, expected %0d", q, c,
+                         value, edges[q], LINE_OLD, LINE_NEW, edges[q] - 3));
+        end
       end
     end
   endtask
