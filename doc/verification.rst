@@ -81,7 +81,8 @@ figures.
        old and the new line are high
    * - fifo
      - back-to-back returns, trains of returns and stale tags, ``DROPS``
-       against the model
+       against the model, and returns on free tags during slice reads with
+       ``SAMPLER.enable`` at 0, which must leave ``ORPHANS`` unchanged
    * - irq
      - the interrupt flags, ``IRQ_STATUS`` and ``IRQ_ENABLE``, and a clear
        that meets a set; the snapshot-complete bit set with ``SNAP_COUNT``
@@ -139,8 +140,11 @@ the top's floorplan and LEF checks, flat timing, the synchronizer proof,
 scan shift, the four-state simulations, the gated-flop and SLVT shares and
 the clock tables after the builds. Each of these fails when it cannot run.
 ``make signoff-selftest`` shows each failing on a bad input, except the
-floorplan check, whose bad input ``make ci`` runs on the placed top
-(``make top-check-faults``). You run the quadrant-mean timing, the
+floorplan check and the top placement's own checks, whose bad inputs
+``make ci`` runs on the placed top (``make top-check-faults`` and ``make
+top-place-faults``, which feeds the placement a constraint that names
+nothing, an unconstrained input, a clocks-only constraint file and two
+overlapping banks). You run the quadrant-mean timing, the
 floorplan IR and the clock table document by hand.
 
 .. list-table::
@@ -228,13 +232,13 @@ are from the reference build of release 2.0 (``make signoff`` at commit
 The limits are at least 90% of lines and of branches, 85% of the general
 mutants and 70% of the control mutants. The one branch that no run takes is
 the sampler's saturation of a latency of 2^16 cycles or more
-(``rtl/slice/paros_slice_sampler.sv``, line 119).
+(``rtl/slice/paros_slice_sampler.sv``, line 154).
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-These mutants survive the sign-off's mutation check in the release run of
-release 1.2 (commit 3b347c7):
+These mutants survive the sign-off's mutation check in the release build
+of release 2.0 (R5, commit 7dca4c8):
 
 .. list-table::
    :header-rows: 1
@@ -248,24 +252,28 @@ release 1.2 (commit 3b347c7):
        ``rtl/common/paros_clock_gate.sv``, line 15)
      - equivalent by reasoning, not by the sign-off's proof: the gate then
        stays open where it would close, every flop behind it holds its value
-       while closed except the sampler's tick copy, which is read only on an
-       issue or return, whose edges are open in both designs; the probe bench
-       (``make bench-probes``) sees it inside the design
-   * - both slices
-     - ``!staged`` stuck at 0 in the feed (``!staged | send``,
-       ``rtl/slice/paros_slice_feed.sv``, line 116)
-     - not killed by the sign-off's bench, caught by the probe bench: the
-       mutant no longer reads a drain's next record from the shadows while a
-       record waits at the port, so a record taken after a restart is
-       followed by an idle cycle. The interface document (Snapshots) now
-       states the rule that it breaks, and the probe bench checks it at every
-       take at each slice's ports and holds slice 0's ``rec_ready`` low across
-       a restart in its epoch run (``make bench-probes``; its self-test plants
-       this mutant and sees the epoch run fail). The sign-off's bench may use
-       only the top's ports, and in the top the merge takes a waiting record
-       within three cycles, before the rule applies, so no run of that bench
-       can reach the case; its epoch run now drives the late drain that the
-       probe stalls, and checks the snapshots at the ports
+       while closed except the sampler's tick copy and its tick-counting
+       flag, which are read only on an issue or return, whose edges are open
+       in both designs, and the flag is set on the first open edge after a
+       closed spell in both; the probe bench (``make bench-probes``) sees it
+       inside the design
+   * - ``paros_pmu``
+     - the reset value of a slice's capture count, bit 0 inverted
+       (``rtl/slice/paros_slice_snapshot.sv``, line 62)
+     - not killed by the sign-off's bench: the extra drain after a reset
+       carries epoch 0 or an old epoch while no drain is open, and the top
+       takes its records and discards them. The slice bench's ports run
+       catches it (no record after a reset until an epoch change), shown on
+       a planted copy of the RTL: 12 records of epoch 0 after an ev_clk
+       reset
+   * - ``paros_pmu``
+     - a counter's match stage keeping its event on a ``CTRL`` write
+       (``!write_ctrl`` stuck at 1, ``rtl/slice/paros_slice_counter.sv``,
+       line 68)
+     - killed after R5: the ids run now writes ``CTRL`` on every counter
+       of every slice with events in flight, and a planted copy of the RTL
+       fails it on all 48 counters. The sign-off's mutation check has not
+       been rerun with that run
    * - ``paros_pmu``
      - the merge's ``|taken`` inverted (``rtl/top/paros_merge.sv``, line 47)
      - not killed: the first record after an idle gap then waits one cycle,
@@ -291,7 +299,13 @@ release 1.2 (commit 3b347c7):
 
 The slices' ``tick_now[19]`` stuck at 1, a survivor of release 1.1, is
 killed in release 1.2 by the corners run's issue and return across tick
-2^19.
+2^19. The slices' ``enable & tick_counting`` stuck at 1 in the sampler's
+return (``rtl/slice/paros_slice_sampler.sv``, line 98), which survived an
+earlier build of release 2.0, is killed by the fifo run's returns during
+slice reads with ``SAMPLER.enable`` at 0; in R5 each slice's check caught 29
+of 30 general and 20 of 20 control mutants. The feed's ``!staged`` survivor
+of release 1.2 did not come back with the mended feed, and the probe bench's
+self-test still plants that fault (no read-ahead while a record waits).
 
 What is not checked
 -------------------
@@ -300,6 +314,9 @@ What is not checked
   ``SNAP_COUNT`` only by reads, because no port shows the edge that
   increments ``SNAP_COUNT``. A design that delayed the bit and ``irq`` alike
   by a cycle would pass it.
+- The sign-off's RTL-to-netlist check of each slice rests one of its 12,899
+  compare points, the sampler's ``tick_counting``, on 20,000 random cycles
+  rather than a proof. The check passes, but that point is not proven.
 - The survivors above that are called equivalent by reasoning have no
   formal proof at the top's ports. The sign-off's proof did not decide the
   histogram lane's.
