@@ -77,8 +77,8 @@ figures.
        cut off by it while ``prof_clk`` is stopped
    * - ids
      - every counter of every slice counting its own number of events, read
-       back from the trace link and the banks, and ``CTRL`` writes while the
-       old and the new line are high
+       back from the trace link and the banks, and ``CTRL`` writes on every
+       counter of every slice while the old and the new line are high
    * - fifo
      - back-to-back returns, trains of returns and stale tags, ``DROPS``
        against the model, and returns on free tags during slice reads with
