@@ -272,8 +272,8 @@ of release 2.0 (R5, commit 7dca4c8):
        line 68)
      - killed after R5: the ids run now writes ``CTRL`` on every counter
        of every slice with events in flight, and a planted copy of the RTL
-       fails it on all 48 counters. The sign-off's mutation check has not
-       been rerun with that run
+       fails it on all 48 counters. The sign-off's mutation check of the
+       top in a CI run at commit 169d069 no longer lists it
    * - ``paros_pmu``
      - the merge's ``|taken`` inverted (``rtl/top/paros_merge.sv``, line 47)
      - not killed: the first record after an idle gap then waits one cycle,

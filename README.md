@@ -98,7 +98,7 @@ mended.
 - The scan chains are unbalanced, so a pattern takes 1,285 shift cycles ([integration notes](doc/integration.rst), Scan).
 - Two builds in two folders on one machine gave the same results, and the grid stage repeats in 14 process states, but neither shows that no other process state gives another layout; the leaf order and the grid's strap sets are what rule out the causes found ([release run record](runs/release.rst), The top's tree in two processes, The grid's cause and fix).
 - The sign-off's RTL-to-netlist check of each slice rests the sampler's `tick_counting` on 20,000 random cycles rather than a proof ([verification](doc/verification.rst), What is not checked).
-- The sign-off's mutation check left one survivor in each slice and five at the top in R5, two of them new in release 2.0. The widened ids run kills one of the two on a planted copy, and the slice bench catches the other, which the top's ports cannot show ([verification](doc/verification.rst), Surviving mutants).
+- The sign-off's mutation check left one survivor in each slice and five at the top in R5, two of them new in release 2.0. The widened ids run kills one of the two (a planted copy fails it, and the top's mutation check in CI at 169d069 no longer lists it), and the slice bench catches the other, which the top's ports cannot show ([verification](doc/verification.rst), Surviving mutants).
 - The sign-off bench checks the snapshot-complete bit's set edge against `SNAP_COUNT` by reads only ([verification](doc/verification.rst), What is not checked).
 
 ## Using the repository
