@@ -685,8 +685,8 @@ picks event line ``select``, which is line 16g + i for group g =
 ``select[7:4]`` and position i = ``select[3:0]``.
 
 Every slice register lives in the slice's ev_clk domain. An access crosses
-there by a four-phase handshake. At the rated clocks an access takes 10 to
-11 prof_clk cycles from ``cfg_req`` to ``cfg_ack``. A write
+there by a four-phase handshake. At the rated clocks ``cfg_ack`` rises 8 to
+10 prof_clk cycles after ``cfg_req`` rises. A write
 takes effect on one ev_clk edge. A read of ``VALUE_LO`` and then
 ``VALUE_HI`` of a counting counter can see two different values. Use the
 shadows or the snapshot for a consistent value.
