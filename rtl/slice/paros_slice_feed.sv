@@ -116,7 +116,7 @@ module paros_slice_feed #(
   // Start a drain on each capture, restarting one in progress
   assign capture_new = count_sync != count_seen;
   assign port_free = !rec_valid | rec_ready;
-  assign load = port_free & staged & settled;
+  assign load = port_free & staged & settled & !capture_new;
   assign stage = !staged | load;
 
   always_ff @(posedge feed_clk) begin
@@ -135,9 +135,11 @@ module paros_slice_feed #(
   end
 
   // Hold a new drain's first record for three cycles after its start
-  // A capture that changed last_epoch while the drain took it reaches
-  // count_sync within three cycles and restarts the drain, so no record
-  // carries an epoch that was taken while it changed.
+  // A capture that changed last_epoch or a shadow while the drain took it
+  // reaches count_sync two edges later, or three if the synchronizer's
+  // first stage resolves late, and restarts the drain. No record leaves in
+  // a cycle in which capture_new is high, so none carries an epoch or a
+  // value that was taken while it changed.
   always_ff @(posedge feed_clk) begin
     if (!crossing_rst_n) begin
       drain_age <= '0;
