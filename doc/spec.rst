@@ -270,9 +270,10 @@ slice (see Top below), or right after an ev_clk restart. The feed then
 restarts at counter 0 with the new epoch, and the record that it was reading,
 which may be torn, still carries the old epoch, so the top discards it. The
 feed holds the first record of each drain for three cycles after it takes the
-epoch, the time that a capture racing that read needs to reach the
-synchronized count. Such a capture restarts the drain before any record with
-the torn epoch leaves.
+epoch, and sends no record in a cycle in which the synchronized count changes.
+A capture that races that read reaches the synchronized count two cycles
+later, or three if the synchronizer's first stage resolves late, so it
+restarts the drain before any record taken with the torn epoch leaves.
 
 The sampler keeps a 32-entry table of issue times keyed by the 5-bit tag. The
 feed's 20-bit ``prof_clk`` tick counter is sent Gray-coded into ``ev_clk``.

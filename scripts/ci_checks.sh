@@ -44,6 +44,10 @@ check vectors python3 model/gen_cases.py --check
 check bench-slice make bench-slice
 check bench-slice-selftest make bench-slice-selftest
 
+# Slice bench with a late synchronizer first stage, and the feed without its mend
+check bench-slice-late make bench-slice-late
+check bench-slice-late-selftest make bench-slice-late-selftest
+
 # Slice flow through global placement, floorplan and scan checks
 check place make ci-place
 check floorplan make ci-floorplan-check

@@ -119,7 +119,7 @@ reason = "registered OR of the overflow flags, the one source of the interrupt"
 [[crossing]]
 scheme = "qualified"
 from = ["u_slice.g_counter*.u_counter.shadow*", "u_slice.u_snapshot.last_epoch*"]
-reason = "shadows and their epoch hold still from a capture until the next one; the feed reads them after the synchronized capture count changes, and sends a drain's first record only three cycles later, so a capture that changed the epoch while the feed took it restarts the drain first"
+reason = "shadows and their epoch hold still from a capture until the next one; the feed reads them after the synchronized capture count changes, holds a drain's first record three cycles and sends no record in a cycle in which that count changes, so a capture that changed the epoch or a shadow while the feed took it restarts the drain first, also when the synchronizer's first stage resolves late"
 
 [[crossing]]
 scheme = "qualified"

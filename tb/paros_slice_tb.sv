@@ -41,13 +41,21 @@ module paros_slice_tb;
   end
 
   logic ev_running = 1'b1;
+  real ev_first_rise = 0.0;
 
+  // Restart a stopped clock at ev_first_rise when one is set, off the clock's own grid
   initial begin
     wait (options_ready);
     #0.213;
     forever begin
       #(ev_period / 2.0);
       ev_clk = ev_running ? ~ev_clk : 1'b0;
+      if (!ev_running && ev_first_rise > $realtime) begin
+        #(ev_first_rise - $realtime);
+        ev_first_rise = 0.0;
+        ev_running = 1'b1;
+        ev_clk = 1'b1;
+      end
     end
   end
 
@@ -767,6 +775,151 @@ module paros_slice_tb;
     note($sformatf("restart: epoch k sent whole in %0d trials, cut off in %0d, not at all in %0d", outcome[1], outcome[2], outcome[0]));
   endtask
 
+  // Run late
+
+  // Restart phases over one prof_clk period, and the periods after the restart in which
+  // the epoch moves on to k + 1
+  localparam int LATE_PHASES = 100;
+  localparam int LATE_PERIODS = 4;
+  localparam real LATE_CHANGE_NS = 0.269;
+
+  // Count every edge on every counter, counter c from c edges after counter 0, so that a
+  // record that carries another counter's shadow is seen
+  task automatic count_from_staggered_edges();
+    for (int c = 0; c < counters; c++) cfg_write_word(8 * c, {8'h00, 8'h00, 8'(line_of(c)), 6'b0, 1'b1, 1'b1});
+    @(negedge ev_clk);
+    first_event_edge = ev_edge_time.size();
+    for (int c = 0; c < counters; c++) begin
+      events[line_of(c)] = 1'b1;
+      @(negedge ev_clk);
+    end
+  endtask
+
+  // Stop ev_clk with epoch k - 1 drained, change the epoch to k during the stop, and
+  // restart 60 to 120 ns later with the first rising edge at the given phase after a
+  // prof_clk edge. Change the epoch to k + 1 0.269 ns after restart edge j, which is
+  // 0.640 ns ahead of the edge that samples it, so k is captured on restart edge 5 and
+  // k + 1 on edge j + 5. Records of k may come first, in counter order and possibly cut
+  // off. The C records of k + 1 must follow once each, in counter order, each with its
+  // counter's value before edge j + 5.
+  task automatic late_restart_trial(input int k, input real phase, input int j, output bit failed);
+    int errors_before = errors;
+    real first_rise;
+    real change;
+    real limit;
+    int first_edge;
+    int old_records = 0;
+    int new_records = 0;
+    int wrong_values = 0;
+    bit out_of_order = 1'b0;
+    logic [8:0] older = 9'(k - 1);
+    logic [8:0] old_epoch = 9'(k);
+    logic [8:0] new_epoch = 9'(k + 1);
+    logic [47:0] load_value;
+    logic [47:0] expected;
+    logic [63:0] record;
+    string order = "";
+    string what = $sformatf("restart %0.3f ns after prof_clk, k + 1 in period %0d", phase, j);
+
+    // Stop while high, so that the clock falls at the next half period and stays low
+    @(posedge ev_clk);
+    ev_running = 1'b0;
+    #5;
+    records.delete();
+    epoch = gray(k);
+
+    // Restart off the clock's grid at the phase, and move on to k + 1 in period j
+    first_edge = ev_edge_time.size();
+    first_rise = prof_edge_time[prof_edge_time.size() - 1] + $ceil(real'($urandom_range(120, 60)) / prof_period) * prof_period + phase;
+    change = first_rise + real'(j - 1) * ev_period + LATE_CHANGE_NS;
+    ev_first_rise = first_rise;
+    #(change - $realtime);
+    epoch = gray(k + 1);
+    if (ev_edge_time.size() <= first_edge || ev_edge_time[first_edge] - first_rise > 0.0001 || first_rise - ev_edge_time[first_edge] > 0.0001) begin
+      fail($sformatf("%s: ev_clk did not restart at %0.3f ns", what, first_rise));
+      failed = 1'b1;
+      return;
+    end
+
+    // Collect the records of k + 1, and any that follow them
+    limit = $realtime + 200.0;
+    while ($realtime < limit) begin
+      @(negedge prof_clk);
+      new_records = 0;
+      foreach (records[i]) if (records[i][63:55] == new_epoch) new_records++;
+      if (new_records >= counters) break;
+    end
+    #40;
+
+    // Check epochs, order and values. A shadow of counter c loaded on edge e holds
+    // e - first_event_edge - 4 - c.
+    load_value = 48'(longint'(first_edge + j) - first_event_edge);
+    new_records = 0;
+    foreach (records[i]) begin
+      record = records[i];
+      if (record[54:53] != 2'd0) fail($sformatf("%s: record %0d carries slice number %0d", what, i, record[54:53]));
+      if (record[63:55] == new_epoch) begin
+        order = {order, $sformatf(" %0d", record[52:48])};
+        if (record[52:48] != 5'(new_records)) out_of_order = 1'b1;
+        expected = load_value - 48'(record[52:48]);
+        if (record[47:0] != expected) begin
+          if (wrong_values == 0) fail($sformatf("%s: counter %0d of epoch %0d holds %0d, expected %0d", what, record[52:48], new_epoch, record[47:0], expected));
+          wrong_values++;
+        end
+        new_records++;
+      end else if (record[63:55] == old_epoch) begin
+        if (new_records > 0) fail($sformatf("%s: record of epoch %0d counter %0d after records of epoch %0d", what, old_epoch, record[52:48], new_epoch));
+        else if (record[52:48] != 5'(old_records)) fail($sformatf("%s: record of epoch %0d for counter %0d where %0d was due", what, old_epoch, record[52:48], old_records));
+        old_records++;
+      end else if (record[63:55] != older) begin
+        fail($sformatf("%s: record of epoch %0d counter %0d, the epochs driven were %0d, %0d and %0d", what, record[63:55], record[52:48], older, old_epoch,
+                       new_epoch));
+      end
+    end
+    if (wrong_values > 1) fail($sformatf("%s: %0d records of epoch %0d with a wrong value", what, wrong_values, new_epoch));
+    if (out_of_order || new_records != counters) fail($sformatf("%s: %0d records of epoch %0d, for counters%s", what, new_records, new_epoch, order));
+    failed = errors != errors_before;
+  endtask
+
+  task automatic test_late();
+    logic [31:0] data;
+    int k = 2;
+    bit failed;
+    int failing = 0;
+    int failing_in [LATE_PERIODS + 1] = '{0, 0, 0, 0, 0};
+    real phase;
+
+    cfg_read_word(WORD_INFO, data);
+    counters = int'(data[7:0]);
+    note($sformatf("late: C = %0d, %0d restart phases over one prof_clk period, k + 1 in each of the first %0d ev_clk periods after the restart",
+                   counters, LATE_PHASES, LATE_PERIODS));
+    count_from_staggered_edges();
+    epoch = gray(1);
+    #100;
+    for (int p = 0; p < LATE_PHASES; p++) begin
+      phase = prof_period * real'(p) / real'(LATE_PHASES);
+      for (int j = 1; j <= LATE_PERIODS; j++) begin
+        late_restart_trial(k, phase, j, failed);
+        if (failed) begin
+          failing++;
+          failing_in[j]++;
+        end
+        k = (k + 2) % 512;
+      end
+      if (p % 10 == 9) note($sformatf("late: %0d of %0d restarts done, %0d failing", LATE_PERIODS * (p + 1), LATE_PERIODS * LATE_PHASES, failing));
+    end
+    note($sformatf("late: failing restarts by period of the change to k + 1: %0d, %0d, %0d, %0d", failing_in[1], failing_in[2], failing_in[3], failing_in[4]));
+
+    // Show that the model took the capture count late at least once
+`ifdef SYNC_LATE_MODEL
+    note($sformatf("late: the capture count synchronizer resolved late %0d times", dut.u_slice.u_feed.u_count_sync.late_count));
+    if (dut.u_slice.u_feed.u_count_sync.late_count == 0) fail("late: the capture count synchronizer never resolved late");
+`else
+    fail("late: this build has the plain synchronizer, and the run needs the model with a late first stage");
+`endif
+    note($sformatf("late: %0d of %0d restarts failed", failing, LATE_PERIODS * LATE_PHASES));
+  endtask
+
   // Run ctrl
 
   localparam int LINE_OLD = 8'h12;
@@ -1243,6 +1396,7 @@ module paros_slice_tb;
     else if (test_name == "sampler") test_sampler();
     else if (test_name == "restart") test_restart();
     else if (test_name == "enable") test_enable();
+    else if (test_name == "late") test_late();
     else fail($sformatf("unknown test %s", test_name));
     finish_run();
   end
