@@ -40,6 +40,14 @@ Testbenches
      - latency, ports, ctrl, sampler, restart, enable
      - ``make bench-slice``, and ``make bench-slice-selftest``, which delays
        the epoch port by 2.0 ns and expects the bench to fail
+   * - Slice bench, late synchronizers
+     - ``tb/paros_slice_tb.sv`` with ``tb/paros_sync_late.sv`` in place of
+       the synchronizer, at C = 20
+     - late at seeds 1 to 8, and every slice bench run
+       (``make bench-slice-late-runs``)
+     - ``make bench-slice-late``, and ``make bench-slice-late-selftest``,
+       which removes the feed's hold on ``capture_new`` in a copy of
+       ``rtl/`` and expects the sweep to fail
    * - Probe bench
      - ``tb/paros_tb.sv`` with ``tb/paros_probes.sv`` bound into the top
      - ring, corners, epoch
@@ -120,6 +128,20 @@ ctrl run does, puts one issue or return on each edge from w-4 to w for
 writes of 1 and of 0 at 4 phases, and checks that the sampler judges the
 requests registered on w-2 and later by the new enable and those on w-3 and
 earlier by the old one.
+
+The late bench replaces every two-stage synchronizer of the slice with a
+model whose first stage takes a bit that changed less than 40 ps before the
+edge one edge late, in half the cases. Its late run sweeps an ev_clk restart
+over one prof_clk period in 10 ps steps, with the epoch changed during the
+stop and again in the first to fourth period after the restart (400
+restarts a seed). Counter c counts from c edges after counter 0, so every
+shadow differs. The run checks that the newest epoch's C records come once
+each, in counter order, with their shadow values, and that no record carries
+an epoch that was not driven. Only about 4 of the 100 phases put the count's
+change inside the window, so each seed meets the fault in about 2 restarts,
+and the checks judge the 8 seeds together. The other six runs pass on the
+late bench too, and the sign-off bench's 12 runs passed once on a build of
+the top with the model (seeds 1 to 5, not part of CI).
 
 The probe bench checks three rules inside the top, in the ring, corners
 and epoch runs. After an idle gap, the merge takes the slice that it took
@@ -317,6 +339,12 @@ What is not checked
 - The sign-off's RTL-to-netlist check of each slice rests one of its 12,899
   compare points, the sampler's ``tick_counting``, on 20,000 random cycles
   rather than a proof. The check passes, but that point is not proven.
+- The late bench's synchronizer model only takes a change one edge late.
+  It never resolves a first stage to a random value, and a change just
+  after the edge has no effect. In the late run the slice's own epoch
+  synchronizer is never late, because the change lies 640 ps before the
+  edge that samples it. The latency and restart runs place it inside the
+  window.
 - The survivors above that are called equivalent by reasoning have no
   formal proof at the top's ports. The sign-off's proof did not decide the
   histogram lane's.
