@@ -43,6 +43,10 @@ set clock_route_layers M4-M7
 set clock_leaf_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set leaf_span 40.0
 
+# A buffer that drives other buffers may span branch_span with them (um,
+# width plus height)
+set branch_span 60.0
+
 # SRAMs farther than this from their region's gate (um) get a gate of
 # their own, with a leaf buffer for each SRAM
 set sram_gate_distance 30.0

@@ -453,6 +453,97 @@ if {$copies || $moved} {
 }
 puts "cts: $moved leaves moved, $copies leaf copies added"
 
+# Split the far branches
+# The tree builder can hang leaves on a branch buffer far from them. In
+# release 2.0 one histogram buffer drove ten leaves over 89 um (width plus
+# height), and one of bank group B's drove six over 128 um, the five leaf
+# copies among them. Their farthest registers saw the clock up to 57 ps
+# after the rest of the branch and set the skew of prof_clk. Where a buffer
+# that drives other buffers spans more than branch_span with them, they are
+# halved as the leaves are. The part nearest the buffer stays on it, and
+# every other part gets a copy of the buffer on the same input net, at the
+# part's centroid. The deepest buffers go first, so that a copy can itself
+# be split at the level above.
+proc branch_depths {net depth} {
+  set depths {}
+  foreach iterm [input_pins $net] {
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set drives_buffer 0
+    foreach load [input_pins $out] {
+      if {[is_buffer [$load getInst]]} {
+        set drives_buffer 1
+      }
+    }
+    if {$drives_buffer} {
+      dict set depths [$inst getName] $depth
+    }
+    set depths [dict merge $depths [branch_depths $out [expr {$depth + 1}]]]
+  }
+  return $depths
+}
+set branch_copies 0
+dict for {name region} $regions {
+  switch [dict get $region kind] {
+    gate - banks { set net [dict get $region net] }
+    ungated - tree { set net [dict get $region branch] }
+    default { continue }
+  }
+  set depths [branch_depths $net 0]
+  set order [lsort -integer -decreasing -stride 2 -index 1 [lsort -stride 2 -index 0 $depths]]
+  foreach {buffer_name depth} $order {
+    set buffer [$block findInst $buffer_name]
+    set members {}
+    foreach load [input_pins [[$buffer findITerm Y] getNet]] {
+      if {[is_buffer [$load getInst]]} {
+        lappend members [list $load {*}[inst_centre [$load getInst]]]
+      }
+    }
+    lassign [inst_centre $buffer] bx by
+    if {[span [concat $members [list [list $buffer $bx $by]]]] <= $branch_span} {
+      continue
+    }
+    set groups [split_by_span $members $branch_span]
+    set nearest ""
+    set best 1e9
+    foreach group $groups {
+      foreach member $group {
+        set distance [expr {abs([lindex $member 1] - $bx) + abs([lindex $member 2] - $by)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $group
+        }
+      }
+    }
+    foreach group $groups {
+      if {$group eq $nearest} {
+        continue
+      }
+      set x [expr {[::tcl::mathop::+ 0.0 {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+      set y [expr {[::tcl::mathop::+ 0.0 {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+      set part [odb::dbNet_create $block ${name}_branch_part${branch_copies}_clk]
+      foreach member $group {
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $part
+      }
+      add_buffer [[$buffer getMaster] getName] ${name}_branch_part$branch_copies $x $y [[$buffer findITerm A] getNet] $part
+      puts [format "cts: %s of %s split, %d buffers on a copy at %.1f %.1f" $buffer_name $name [llength $group] $x $y]
+      incr branch_copies
+    }
+  }
+}
+if {$branch_copies} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $branch_copies branch copies added"
+
 # Latency of each branch at its registers (ps)
 # A slice counts its own latency behind its pin.
 proc region_latency {region} {
