@@ -9,8 +9,9 @@ first placement, rows S9 and S10 from the first routed pass, rows S11
 to S13 from the second, row S14 from the release run's flat timing, row
 S15 from the rebuild of release 1.1, rows S16 to S19 from the plan of
 release 2.0, rows S20 to S23 from cases driven at a slice's ports against
-release 2.0's first RTL, and rows S24 and S25 from the first layouts of the
-mended slices. The specification, the flow or the release checks carry
+release 2.0's first RTL, rows S24 and S25 from the first layouts of the
+mended slices, and rows S26 and S27 from a slice bench with a late
+synchronizer model and from release 2.0's release build. The specification, the flow or the release checks carry
 each fix. A run named
 test=NAME is the top-level testbench run with ``+test=NAME``.
 
@@ -397,3 +398,18 @@ test=NAME is the top-level testbench run with ``+test=NAME``.
      - medium
      - The core is sized from the cell area at RTL freeze.
      - each slice's sign-off (goals), the top's grid check in CI
+   * - S26
+     - A capture that changed ``LAST_EPOCH`` 13 ps before the prof_clk edge
+       on which the feed took it reached the synchronized count one edge
+       late when the first synchronizer stage resolved to the old value.
+       The held first record then left on the edge that restarted the drain,
+       so counter 0 of the newest epoch came twice (1 to 3 of 400 restarts
+       at each seed with a late model).
+     - high
+     - The feed sends no record in a cycle in which the synchronized count
+       changes. The other qualified crossings of the slice and the top hold
+       their data until the far side answers, or read only below a
+       synchronized pointer, so a late first stage only delays them. Every
+       slice bench run passes with the late model, and so did the sign-off
+       bench's 12 runs on a build of the top with it.
+     - late slice bench, run late
