@@ -91,7 +91,9 @@ def slice_of_port(bterm):
     """The slice that a quadrant port feeds, through its port buffer, hold delay cells and clock mux."""
     nets = [bterm.getNet()]
     found = set()
-    for _ in range(8):
+
+    # Follow up to 32 cells, since hold repair can put eight on one input
+    for _ in range(32):
         following = []
         for net in nets:
             if net is None:
