@@ -197,8 +197,10 @@ TOP_SLICE_GDS := $(wildcard build/paros_slice_south/views/paros_slice_south.gds 
 TOP_LAYOUT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_SLICE_GDS)
 TOP_GDS_EMPTY := $(if $(word 2,$(TOP_SLICE_GDS)),fake.*,(fake|paros_slice).*)
 
-# Repair on the extracted wires, the mode func first, then hold in the
-# mode shift. Each round extracts in a session of its own.
+# Repair on the extracted wires, the mode func first, then hold and slew in
+# the mode shift. Each round extracts in a session of its own. The func
+# round's reroute can move a slew past the limit: one configuration bus bit
+# to the four slices came out at 323 ps against 320.
 define top_eco
 	$(TOP_STAGE) $(TOP_DIR)/$(2).odb $(TOP_DIR)/.$(2).key \
 	  "$(TOP_DIR)/$(1).odb $(TOP_BACKEND) flow/top/corners.tcl flow/top/report.tcl flow/top/clock_procs.tcl flow/top/eco.tcl $(TOP_SDC)" -- \
@@ -210,7 +212,7 @@ endef
 
 top-eco: top-route
 	$(call top_eco,6_2_route,6_3_eco,func,slew setup hold)
-	$(call top_eco,6_3_eco,6_4_eco,shift,hold)
+	$(call top_eco,6_3_eco,6_4_eco,shift,slew hold)
 
 top-final: top-eco
 	$(TOP_STAGE) $(TOP_DIR)/6_final.gds $(TOP_DIR)/.6_final.key \
