@@ -413,3 +413,14 @@ test=NAME is the top-level testbench run with ``+test=NAME``.
        slice bench run passes with the late model, and so did the sign-off
        bench's 12 runs on a build of the top with it.
      - late slice bench, run late
+   * - S27
+     - The top's tree builder hung leaves on branch buffers far from them:
+       one histogram buffer drove ten leaves over 89 um and one of bank
+       group B's drove six over 128 um. Routed, their farthest registers
+       saw prof_clk up to 57 ps after the rest of the branch, and the skew
+       read 101.5 ps in the top's clock table and 105.6 ps over the
+       hierarchy, against 100.
+     - medium
+     - A branch buffer whose buffer loads span more than 60 um is split
+       into copies on its input net, each at the centroid of its part.
+     - the top's clock table (clock-table-top), ``make clock-table-doc``

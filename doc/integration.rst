@@ -33,8 +33,11 @@ again.
   until its tick counts, stamps each request with the tick of its own edge
   also after an ev_clk restart, and applies a ``SAMPLER`` write to the
   requests registered from two edges before it. Epoch changes close after
-  an ev_clk restart give the newest epoch's records once, and a drain's
-  first record leaves one prof_clk cycle later than in release 1.1.
+  an ev_clk restart give the newest epoch's records once, also when the
+  feed's count synchronizer resolves late, and a drain's first record
+  leaves one prof_clk cycle later than in release 1.1.
+- The top's prof_clk tree gives a far group of leaves a copy of its branch
+  buffer, so the skew is 87.1 ps over every sink of the hierarchy.
 - The revision in ``ID`` bits 15:8 reads 0x03. ``IRQ_STATUS`` and
   ``IRQ_ENABLE`` bit 6 (snapshot completed) is built in, as release 1.2's
   ECO specified it (Paros-PMU interface, Control and status registers).
@@ -55,26 +58,26 @@ again.
      - Release 2.0
    * - ``prof_clk`` insertion from the top pin, skew
      - 447.1 ps, 94.6 ps
-     - 469.7 ps, 101.5 ps in the top's clock table and 105.6 ps over every
-       sink of the hierarchy (both over the 100 ps limit)
+     - 444.0 ps, 87.1 ps in the top's clock table and over every sink of
+       the hierarchy
    * - slices' routed setup and hold in sign-off
      - south +0.18 / +0.17 ps, west +4.53 / +0.78 ps
-     - south +3.7 / +1.5 ps, west +1.9 / +2.4 ps
+     - south +17.3 / +1.8 ps, west +2.2 / +2.9 ps
    * - top's routed setup and hold in sign-off
      - +33.7 ps, +0.7 ps
-     - +14.5 ps, +3.8 ps
+     - +37.0 ps, +7.3 ps
    * - flat timing, hold on every path (func FF, shift FF)
      - +0.9 ps, +0.7 ps
-     - +7.8 ps, +3.8 ps
+     - +6.7 ps, +7.3 ps
    * - top's static drop
      - 1.83% (VDD), 2.06% (VSS)
-     - 1.31% (VDD), 1.97% (VSS)
+     - 1.35% (VDD), 1.97% (VSS)
    * - gate enable slack, at least
      - 541.1 ps (top)
-     - 461.0 ps (slices), 471.6 ps (top)
+     - 463.0 ps (slices), 445.6 ps (top)
    * - SLVT share of the design
      - 10.6%
-     - 9.8%
+     - 10.5%
 
 Hand-off views
 --------------
@@ -742,15 +745,9 @@ flat-timing-quadrant-mean``, see Quadrant inputs).
 Some margins are thin. The slices' event-edge inputs have a window of
 about 30 ps between setup and hold, less than a hold buffer adds, so their
 last hold misses are trimmed by threshold swaps, and sign-off reads the
-slices at +1.9 ps of setup (west) and +1.5 ps of hold (south). Any change to
+slices at +2.2 ps of setup (west) and +1.8 ps of hold (south). Any change to
 a slice's layout can break them (see the release run record, The slices
 laid out again).
-
-The ``prof_clk`` skew of release 2.0 is 101.5 ps in the top's clock table,
-and 105.6 ps over every register and SRAM of the hierarchy, which is over
-the 100 ps limit (94.6 ps in both in release 1.1). The histogram's branch
-spreads 57.3 ps and holds the latest sinks (469.7 ps), and slice 2's feed is
-the earliest (364.1 ps when the slices' registers are timed flat).
 
 The slices' Liberty views that the top's own flow reads are scalar and
 built with an ideal input edge. They read the quadrant capture 13.7 ps
@@ -776,6 +773,6 @@ What the hand-off leaves out
 - Timing of the capture cycle between domains.
 
 The views of release 1.1 are signed off (SIGNOFF PASS in its release run).
-Release 2.0 gave SIGNOFF PASS at every level in its release build, and its views are those of that build; it misses the prof_clk skew limit (see Limitations). In both, flat timing across the hierarchy passes in both modes at SS and
+Release 2.0 gave SIGNOFF PASS at every level in its release build, and its views are those of that build. In both, flat timing across the hierarchy passes in both modes at SS and
 FF, with the quadrant budget counted from the pin and the synchronizer
 exception of the mode shift described above.

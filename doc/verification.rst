@@ -229,8 +229,8 @@ Coverage and mutants
 
 The sign-off measures line and branch coverage of the sign-off bench and
 draws 30 general and 20 control mutants at each level. The figures below
-are from the reference build of release 2.0 (``make signoff`` at commit
-40adec4).
+are from the release build of release 2.0 (R7, see the release run
+record).
 
 .. list-table::
    :header-rows: 1
@@ -241,14 +241,14 @@ are from the reference build of release 2.0 (``make signoff`` at commit
      - General mutants caught
      - Control mutants caught
    * - ``paros_slice_south``, ``paros_slice_west``
-     - 100%, 344 of 344
-     - 99.3%, 152 of 153
-     - 93.3%, 28 of 30
+     - 100%, 363 of 363
+     - 99.4%, 159 of 160
+     - 96.7%, 29 of 30
      - 100%, 20 of 20
    * - ``paros_pmu``
-     - 100%, 924 of 924
-     - 99.8%, 427 of 428
-     - 93.3%, 28 of 30, one more proved equivalent
+     - 100%, 943 of 943
+     - 99.8%, 434 of 435
+     - 90.0%, 27 of 30, one more proved equivalent
      - 95.0%, 19 of 20, one more proved equivalent
 
 The limits are at least 90% of lines and of branches, 85% of the general
@@ -260,7 +260,7 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 These mutants survive the sign-off's mutation check in the release build
-of release 2.0 (R5, commit 7dca4c8):
+of release 2.0 (R7):
 
 .. list-table::
    :header-rows: 1
@@ -289,14 +289,6 @@ of release 2.0 (R5, commit 7dca4c8):
        a planted copy of the RTL: 12 records of epoch 0 after an ev_clk
        reset
    * - ``paros_pmu``
-     - a counter's match stage keeping its event on a ``CTRL`` write
-       (``!write_ctrl`` stuck at 1, ``rtl/slice/paros_slice_counter.sv``,
-       line 68)
-     - killed after R5: the ids run now writes ``CTRL`` on every counter
-       of every slice with events in flight, and a planted copy of the RTL
-       fails it on all 48 counters. The sign-off's mutation check of the
-       top in a CI run at commit 169d069 no longer lists it
-   * - ``paros_pmu``
      - the merge's ``|taken`` inverted (``rtl/top/paros_merge.sv``, line 47)
      - not killed: the first record after an idle gap then waits one cycle,
        which the top's ports show only as timing that the interface leaves
@@ -324,8 +316,11 @@ killed in release 1.2 by the corners run's issue and return across tick
 2^19. The slices' ``enable & tick_counting`` stuck at 1 in the sampler's
 return (``rtl/slice/paros_slice_sampler.sv``, line 98), which survived an
 earlier build of release 2.0, is killed by the fifo run's returns during
-slice reads with ``SAMPLER.enable`` at 0; in R5 each slice's check caught 29
-of 30 general and 20 of 20 control mutants. The feed's ``!staged`` survivor
+slice reads with ``SAMPLER.enable`` at 0. A counter's match stage keeping
+its event on a ``CTRL`` write (``!write_ctrl`` stuck at 1,
+``rtl/slice/paros_slice_counter.sv``, line 68), a survivor of R5, is killed
+by the ids run, which writes ``CTRL`` on every counter of every slice with
+events in flight. The feed's ``!staged`` survivor
 of release 1.2 did not come back with the mended feed, and the probe bench's
 self-test still plants that fault (no read-ahead while a record waits).
 

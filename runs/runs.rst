@@ -459,3 +459,36 @@ with ideal clocks until the clock tree is built; hold is at FF once it is.
      - drc and lvs pass
      - 7,059.4, 7,056.1, 83,275
      - release.rst
+   * - branch split of the top's tree on R5's placement and slices
+     - 6f1f3de
+     - paros_pmu
+     - routed, before the ECO; prof_clk spread 71.9 ps with each slice's latency from its own database (102.3 ps in R5 at the same stage), bank group B's latest register 418.8 ps (460.9), the histogram's 440.3 ps (469.1)
+     - +33.7 (top flow, func SS)
+     - 0
+     - +6.4 (top flow, func FF)
+     - 0
+     - 
+     - 
+     - release.rst
+   * - first build of the second layout, stopped
+     - 6f1f3de
+     - both slices
+     - views; the south outline's global-route repair resized 877 cells and added 13 hold buffers, against 874 and 12 in two later builds and two repeats of that stage, so its layout differed; stopped before the top's sign-off
+     - +17.6 south, +1.9 west (flow)
+     - 0
+     - +3.1 south, +2.3 west (flow, FF)
+     - 0
+     - 
+     - 7,059.4 and 7,056.1
+     - release.rst
+   * - release build (R7) and third build (R8) of release 2.0's second layout
+     - 6b63520
+     - all three
+     - R7: SIGNOFF PASS at the three levels and every own check passes; prof_clk skew 87.1 ps in the top's clock table and over the hierarchy; release-rebuilt equal to R8 in all 9 files
+     - flat +10.7 (func SS); top sign-off +37.0
+     - 0
+     - flat +6.7 func FF, +7.3 shift FF
+     - 0
+     - drc and lvs pass
+     - 7,059.4, 7,056.1, 83,275
+     - release.rst

@@ -12,49 +12,48 @@ hardened counter slices in two outlines (`paros_slice_south`,
 
 Release 2.0 mends four slice defects (a `CTRL` write with events in
 flight, the sampler after `prof_rst_n` and after an `ev_clk` restart, and
-captures close together after an `ev_clk` restart), lays both slice
+captures close together after an `ev_clk` restart, also when the feed's
+count synchronizer resolves late), lays both slice
 outlines out again on release 1.1's outlines and pins, and rebuilds the top
 from synthesis on release 1.1's floorplan, pins, macro places and clock
 plan. It also builds release 1.2's snapshot-complete interrupt
 (`IRQ_STATUS` bit 6) into the RTL with the revision 0x03 in `ID`, and gives
-the top a power grid that leaves the grid tool no choice. Every level gives SIGNOFF PASS in the release build, which rebuilt every netlist, layout and parasitics file byte for byte in a second folder, and every own check of `make signoff` passes but the top's clock table: the prof_clk skew is 101.5 ps in it against 100, and 105.6 ps over the whole hierarchy (see Status).
+the top a power grid that leaves the grid tool no choice and a prof_clk tree whose far leaves get branch buffers of their own. Every level gives SIGNOFF PASS in the release build, and the prof_clk skew is 87.1 ps against 100 (see Status).
 
 ## Targets and measured results
 
-R1 is the release run of release 1.1 (`make signoff` in a clean checkout at
-commit 8b43369). R5 is the release build of release 2.0: `make signoff
-SIGNOFF_FLAGS=--record` at commit 7dca4c8, in a build folder that started
-empty at 11:24 UTC on 2026-12-27 and kept each stage whose inputs had not
-changed since. R6 is a second build of the same commit in another folder,
-from which the hashes in `runs/release_2_0.sha256` were written. R5 and R6
-gave the same netlists, layouts and parasitics at every level. Both are
-recorded in the [release run record](runs/release.rst) (Release 2.0), and
-R5's sign-off figures are in runs/signoff.csv.
+R7 is the release build of release 2.0: `make signoff
+SIGNOFF_FLAGS=--record` in a build folder that started empty at 19:11 UTC
+on 2026-12-27, with both slices and the top laid out at commit 6f1f3de and
+the top's last ECO round redone at commit 6b63520. R8 is a third build in
+another folder, from which the hashes in `runs/release_2_0.sha256` were
+written. Both are recorded in the [release run record](runs/release.rst)
+(Release 2.0), and R7's sign-off figures are in runs/signoff.csv.
 
 | Target | Limit | Measured | Level | Run |
 |---|---|---|---|---|
-| Counters per slice, slice size | 12 to 20 counters, the count nearest 25,000 placed cells | 12 counters, 28,103 (south) and 27,975 (west) cells besides fill and taps | slice | R5, 6_final.def |
-| Top size | about 16,000 cells of its own, 12 SRAMs | 23,337 cells besides fill, taps, slices and SRAMs, many of them delay cells on the quadrant inputs (see Known weaknesses), and 12 SRAMs | top | R5, 6_final.def |
-| Slice utilization | 52% | 52.1% at floorplan, 58.4% (south) and 58.2% (west) routed | slice | R5, sign-off figures |
-| Top floorplan | L outline with the notch free, prof_clk pin at the inner corner, channels between slices at most 12 um, signals to M7, M8 and M9 for power | floorplan check passes: notch free, every port on its side, prof_clk 0.54 um from the corner, channels 10.00 to 10.03 um, no signal above M7, supplies to M9 ([excerpt](runs/paros_pmu_floorplan_check.rst)) | top | R5, floorplan-top |
-| Counting throughput (`bench_count_rate`) | at least 48 | 48 | top | R5, sign-off bench, test=workload |
-| Snapshot drain (`bench_drain_cycles_per_counter`) | at most 1.0 | 1.0 | top | R5, sign-off bench, test=workload |
+| Counters per slice, slice size | 12 to 20 counters, the count nearest 25,000 placed cells | 12 counters, 28,048 (south) and 28,259 (west) cells besides fill and taps | slice | R7, 6_final.def |
+| Top size | about 16,000 cells of its own, 12 SRAMs | 23,282 cells besides fill, taps, slices and SRAMs, many of them delay cells on the quadrant inputs (see Known weaknesses), and 12 SRAMs | top | R7, 6_final.def |
+| Slice utilization | 52% | 52.1% at floorplan, 58.4% (south) and 58.8% (west) routed | slice | R7, sign-off figures |
+| Top floorplan | L outline with the notch free, prof_clk pin at the inner corner, channels between slices at most 12 um, signals to M7, M8 and M9 for power | floorplan check passes: notch free, every port on its side, prof_clk 0.54 um from the corner, channels 10.00 to 10.03 um, no signal above M7, supplies to M9 ([excerpt](runs/paros_pmu_floorplan_check.rst)) | top | R7, floorplan-top |
+| Counting throughput (`bench_count_rate`) | at least 48 | 48 | top | R7, sign-off bench, test=workload |
+| Snapshot drain (`bench_drain_cycles_per_counter`) | at most 1.0 | 1.0 | top | R7, sign-off bench, test=workload |
 | Snapshot latency at the slice port | 6 ev_clk cycles | edge 5 at every phase of 48 | slice | make bench-slice |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at paros_slice_south (26 checks), paros_slice_west (26) and paros_pmu (28); the lock is compared by `signoff run --only lock` in this checkout, which passes at the three levels | all | R5 |
-| Routed setup and hold (sign-off, every mode and corner) | no negative slack | south +3.7 / +1.5 ps, west +1.9 / +2.4 ps, top +14.5 ps, +3.8 ps (func SS setup on `trace_ready`, shift FF hold) | all | R5 |
-| Flat timing across the hierarchy, both modes at SS and FF | no negative slack | func setup +13.9 ps at SS (slices 2 and 3), prof_clk setup +22.3 ps; hold +7.8 ps at FF (func, prof_clk) and +3.8 ps at FF (shift) | all | R5, make flat-timing |
-| prof_clk insertion from the top pin, skew | 600 ps, 100 ps | 469.7 ps; skew 101.5 ps in the top's clock table and 105.6 ps over every register and SRAM of the hierarchy, both over the limit (slice 2's feed from 364.1 ps flat, the histogram's latest register at 469.7 ps) | all | R5, clock-table-top; make clock-table-doc on R6 |
-| ev_clk insertion from the top pin | 600 ps | 327.9 ps at most | all | R5, top clock table |
-| ev_clk insertion from the slice pin, skew within a slice | 350 ps, 80 ps | 265.6 ps and 29.8 ps south, 269.9 ps and 42.1 ps west | slice | R5, slice clock tables |
-| Gate enable slack against the routed gate clock | no negative slack | at least 461.0 ps in the slices and 471.6 ps at the top | all | R5, clock tables |
-| Flops behind a regional gate | at least 85% | 85.0% | all | R5, make gated-share |
-| SLVT share | at most 28% | 9.8% | all | R5, make vt-share |
-| Static IR | slice 0.5%, top 2.5% | south 0.28%, west 0.29%, top 1.31% (VDD) and 1.97% (VSS) | all | R5, sign-off ir |
-| Die area | slice 7,060 um2, top 83,280 um2 | 7,059.4 and 7,056.1 um2, top 83,275 um2 | all | R5, sign-off goals |
-| Scan shift through every chain | every bit | 28 chains (4 per slice, 20 at the top) pass, the longest 1,285 flops | all | R5, make scan-shift |
-| Four-state simulation | no control output unknown after reset | pass on the RTL and on the final netlists | all | R5, make xprop, make xprop-netlist |
-| Top grid | the same grid from the same inputs, static IR as above | no strap off its track or near a macro grid's edge; the grid stage gave the build's grid in 14 process states (MD5 893fccbb, as in R3) | top | R5, make pdn-check, make pdn-repeat |
-| Rebuild | the same results from the committed files | R5 and R6 equal in all 9 netlists, layouts and parasitics | all | R5, make release-rebuilt |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at paros_slice_south (26 checks), paros_slice_west (26) and paros_pmu (28); the lock is compared by `signoff run --only lock` in this checkout, which passes at the three levels | all | R7 |
+| Routed setup and hold (sign-off, every mode and corner) | no negative slack | south +17.3 / +1.8 ps, west +2.2 / +2.9 ps, top +37.0 ps, +7.3 ps (func SS setup into the histogram region's enable register, shift FF hold into `cfg_wdata`) | all | R7 |
+| Flat timing across the hierarchy, both modes at SS and FF | no negative slack | func setup +10.7 ps at SS (slices 2 and 3), prof_clk setup +19.1 ps; hold +6.7 ps at FF (func) and +7.3 ps at FF (shift) | all | R7, make flat-timing |
+| prof_clk insertion from the top pin, skew | 600 ps, 100 ps | 444.0 ps; skew 87.1 ps in the top's clock table and over every register and SRAM of the hierarchy (the top's ungated registers from 356.9 ps, the histogram's latest register at 444.0 ps) | all | R7, clock-table-top and make clock-table-doc |
+| ev_clk insertion from the top pin | 600 ps | 347.6 ps at most | all | R7, top clock table |
+| ev_clk insertion from the slice pin, skew within a slice | 350 ps, 80 ps | 289.3 ps and 56.2 ps south, 257.5 ps and 34.2 ps west | slice | R7, slice clock tables |
+| Gate enable slack against the routed gate clock | no negative slack | at least 463.0 ps in the slices and 445.6 ps at the top | all | R7, clock tables |
+| Flops behind a regional gate | at least 85% | 85.0% | all | R7, make gated-share |
+| SLVT share | at most 28% | 10.5% | all | R7, make vt-share |
+| Static IR | slice 0.5%, top 2.5% | south 0.27%, west 0.27%, top 1.35% (VDD) and 1.97% (VSS) | all | R7, sign-off ir |
+| Die area | slice 7,060 um2, top 83,280 um2 | 7,059.4 and 7,056.1 um2, top 83,275 um2 | all | R7, sign-off goals |
+| Scan shift through every chain | every bit | 28 chains (4 per slice, 20 at the top) pass, the longest 1,285 flops | all | R7, make scan-shift |
+| Four-state simulation | no control output unknown after reset | pass on the RTL and on the final netlists | all | R7, make xprop, make xprop-netlist |
+| Top grid | the same grid from the same inputs, static IR as above | no strap off its track or near a macro grid's edge; the grid stage gave the build's grid in 14 process states (MD5 62172ba5) | top | R7, make pdn-check, make pdn-repeat |
+| Rebuild | the same results from the committed files | R7 and R8 equal in all 9 netlists, layouts and parasitics | all | R7, make release-rebuilt |
 
 ## Releases
 
@@ -63,7 +62,7 @@ R5's sign-off figures are in runs/signoff.csv.
 | 1.0 | d09d9d4 | Both slice outlines and the top to GDS, with the hand-off views | Not signed off. SIGNOFF PASS at the three levels, also with `signoff run --release`, but flat timing missed shift hold by 32.5 ps at FF |
 | 1.1 | 8b43369 | Flat timing of the mode shift gives the slices' synchronizer first stages no hold check, backed by `make sync-proof`. The slices and the top's tree and global route are those of release 1.0 | Signed off. SIGNOFF PASS at the three levels and every own check passes. `signoff run --release` passed at both slices in its release run, and at the top in the runs of release 1.2 |
 | 1.2 | 3b347c7 | Functional ECO on the routed top of release 1.1 (`IRQ_STATUS` and `IRQ_ENABLE` bit 6, `ID` revision 0x02), with no change to any port, pin, outline, placed cell or slice | Not signed off. SIGNOFF PASS at `paros_slice_south`, `paros_slice_west`, `paros_pmu` and `paros_pmu-eco1`, also with `signoff run --release`, and every own check passes but `make release-rebuilt` |
-| 2.0 | 7dca4c8 (release build) | Four slice mends, both slice outlines and the top laid out again on release 1.1's outlines, pins and floorplan; bit 6 and `ID` revision 0x03 in the RTL; a core grid that needs no repair straps; the slices' routed ECO in both modes with a hold trim by threshold swaps; the top's clock leaves ordered by name, so that a rebuild repeats | Not signed off. SIGNOFF PASS at the three levels and a byte-for-byte rebuild, but the top's clock table misses the prof_clk skew (101.5 ps against 100), and `signoff run --release` has not run |
+| 2.0 | 6b63520 (release build) | Four slice mends, the last of them also for a late count synchronizer; both slice outlines and the top laid out again on release 1.1's outlines, pins and floorplan; bit 6 and `ID` revision 0x03 in the RTL; a core grid that needs no repair straps; the slices' routed ECO in both modes with a hold trim by threshold swaps; a prof_clk tree whose far leaves get branch buffers of their own, ordered by name so that a rebuild repeats | Signed off. SIGNOFF PASS at the three levels in the release build (R7) and with `signoff run --release`, every own check passes, and a third build (R8) rebuilt all 9 files byte for byte |
 
 What each release changed and how it was run is in the
 [release run record](runs/release.rst) and, for release 1.2's ECO, in the
@@ -71,34 +70,27 @@ What each release changed and how it was run is in the
 
 ## Status
 
-Release 2.0 is the current design. Its release build (R5) gave SIGNOFF
-PASS at `paros_slice_south`, `paros_slice_west` and `paros_pmu`, and a
-second build in another folder (R6) gave the same netlists, layouts and
-parasitics at every level, so `make release-rebuilt` passes. Every own
-check of `make signoff` passed but one: the top's clock table reads the
-prof_clk skew at 101.5 ps against the 100 ps limit, and the hierarchy's
-clock table (`make clock-table-doc`) at 105.6 ps. Both are listed in
-signoff/pending. `make handoff` wrote and read back every level's views on
-R6. `signoff run --release` has not run on release 2.0.
+Release 2.0 is the current design. Its release build (R7) gave SIGNOFF
+PASS at `paros_slice_south`, `paros_slice_west` and `paros_pmu`, and every
+own check of `make signoff` passed, `make release-rebuilt` among them: a third build in another folder (R8) gave the same netlists, layouts and parasitics at every level. The prof_clk skew is
+87.1 ps in the top's clock table and over the whole hierarchy
+(`make clock-table-doc`), against 100. `signoff run --release` then passed at the three levels on R7's databases (28, 28 and 30 checks, the lock and the record among them), so release 2.0 is signed off. `make handoff` has not run on R7.
 
 The four slice mends are checked by the slice bench (runs ctrl, sampler,
-restart and enable) and the sign-off bench (runs ids, resets, corners,
-epoch and fifo). Each new check failed on the RTL before the mends.
-
-Release 1.1 stays the signed-off release until the prof_clk skew is
-mended.
+restart and enable, and run late on a synchronizer model whose first stage
+resolves late) and the sign-off bench (runs ids, resets, corners, epoch and
+fifo). Each new check failed on the RTL before its mend.
 
 ## Known weaknesses
 
-- The prof_clk skew misses its limit: 101.5 ps in the top's clock table and 105.6 ps over every sink of the hierarchy, against 100. The histogram's branch spreads 57.3 ps, and slice 2's feed is the earliest sink ([release run record](runs/release.rst), Release 2.0).
-- The slices' event-edge inputs have a window of about 30 ps between setup and hold, less than a hold buffer, so their last hold misses are trimmed by threshold swaps. Sign-off reads the slices at +1.9 ps setup (west) and +1.5 ps hold (south) ([release run record](runs/release.rst), The slices laid out again).
+- The slices' event-edge inputs have a window of about 30 ps between setup and hold, less than a hold buffer, so their last hold misses are trimmed by threshold swaps. Sign-off reads the slices at +2.2 ps setup (west) and +1.8 ps hold (south) ([release run record](runs/release.rst), The slices laid out again).
 - The quadrant inputs count their budget from the `ev_clk{q}` edge at the top's pin, so the top delays every quadrant input with SLVT delay cells ([integration notes](doc/integration.rst), Quadrant inputs and Limitations).
 - A `CTRL` write discards the up to three events in its counter's pipeline, also when it rewrites the same fields ([interface](doc/interface.rst), Counting).
 - The slice Liberty views that the top's flow reads are scalar and built with an ideal input edge ([integration notes](doc/integration.rst), Limitations).
 - The scan chains are unbalanced, so a pattern takes 1,285 shift cycles ([integration notes](doc/integration.rst), Scan).
-- Two builds in two folders on one machine gave the same results, and the grid stage repeats in 14 process states, but neither shows that no other process state gives another layout; the leaf order and the grid's strap sets are what rule out the causes found ([release run record](runs/release.rst), The top's tree in two processes, The grid's cause and fix).
+- The south outline's global-route repair gave another result in one of four runs of that stage from the same database (877 resized cells against 874), so the resizer's result can follow the process. A first build of this layout was stopped for that reason, and R7 and R8 agree. The grid stage repeats in 14 process states, and the leaf order and the grid's strap sets rule out the earlier causes found ([release run record](runs/release.rst), The second layout, The top's tree in two processes, The grid's cause and fix).
 - The sign-off's RTL-to-netlist check of each slice rests the sampler's `tick_counting` on 20,000 random cycles rather than a proof ([verification](doc/verification.rst), What is not checked).
-- The sign-off's mutation check left one survivor in each slice and five at the top in R5, two of them new in release 2.0. The widened ids run kills one of the two (a planted copy fails it, and the top's mutation check in CI at 169d069 no longer lists it), and the slice bench catches the other, which the top's ports cannot show ([verification](doc/verification.rst), Surviving mutants).
+- The sign-off's mutation check left one survivor in each slice and four at the top in R7. One of the four, new in release 2.0, is caught by the slice bench, since the top's ports cannot show it ([verification](doc/verification.rst), Surviving mutants).
 - The sign-off bench checks the snapshot-complete bit's set edge against `SNAP_COUNT` by reads only ([verification](doc/verification.rst), What is not checked).
 
 ## Using the repository
@@ -151,5 +143,5 @@ when the content of its inputs changes.
 - [Integration notes](doc/integration.rst): hand-off views, clocks, port budgets, power grid, scan and limitations.
 - [Verification](doc/verification.rst): the model, the testbenches, the own checks, coverage and mutants.
 - [Design review](doc/design_review.rst): faults found in the plan and the run that covers each.
-- [Clock table](doc/clock_table.rst): insertion delay, skew, clock-pin slew and enable slack of every clock region, generated from the second build of release 2.0 (R6, equal to R5).
+- [Clock table](doc/clock_table.rst): insertion delay, skew, clock-pin slew and enable slack of every clock region, generated from the release build of release 2.0 (R7).
 - [Runs](runs/runs.rst): every run that decided something, the [release run record](runs/release.rst) and the [ECO 1 record](runs/eco1.rst).
