@@ -1,8 +1,8 @@
-Top floorplan check, release 2.0 reference build
-================================================
+Top floorplan check, release 2.0 release build
+==============================================
 
-``make top-check-final`` (``scripts/check_floorplan_top.py`` on the routed top) in the
-reference build of release 2.0 (``make signoff`` at commit 40adec4, the
+``make top-check-final`` (``scripts/check_floorplan_top.py`` on the routed top) in
+R7, the release build of release 2.0 (``make signoff`` at commit 6b63520, the
 floorplan-top step, 2026-12-27). The lines on the outline, the channels,
 the ports and the supplies, as the check printed them::
 
