@@ -104,7 +104,7 @@ with its platform files in `$FLOW_HOME/platforms/asap7`.
 The test command is `make ci`, and `.ci/run` installs pytest and calls it.
 It runs the model's tests and holds the vectors to their generator. It runs
 `signoff run --only lock,design,bench,coverage,mutants` at every level,
-the slice bench and the probe bench with their self-tests, the flow of
+the slice bench (also on a synchronizer model whose first stage resolves late) and the probe bench with their self-tests, the flow of
 `paros_slice_south` through global placement and the top through
 placement with the floorplan, grid and scan checks and their self-tests,
 `signoff run --early` on the placed south slice and top and on the west
